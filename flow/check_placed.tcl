@@ -48,14 +48,45 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 puts "Checking the $stage database $::env(CHECK_ODB)"
 
-# Starting utilization on the floorplan
+# Starting utilization, with the spare groups
+# The floorplan counts the groups that the sizing planned, and the placed
+# database the groups that exist, over the floorplan's cells and macros.
 set used [utilization $block]
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_[0-9]+_} [$inst getName]] } {
+    set spare_area [expr { $spare_area + [master_area [$inst getMaster]] }]
+    incr spare_cells
+  }
+}
+set core_um2 [expr { [microns [$core dx]] * [microns [$core dy]] }]
+set start_file $::env(REPORTS_DIR)/2_floorplan_area[expr { [info exists ::check_stage] ? "_case" : "" }].txt
 if { $stage == "floorplan" } {
-  verdict [expr { abs($used - $::env(TARGET_UTILIZATION)) <= 0.005 }] utilization \
-    [format "%.2f%% on the floorplan, target %.0f%%" [expr { 100 * $used }] \
-    [expr { 100 * $::env(TARGET_UTILIZATION) }]]
+  set planned 0.0
+  foreach cell $::env(SPARE_CELLS) {
+    set planned [expr { $planned + [master_area [find_master ${cell}_ASAP7_75t_R]] }]
+  }
+  set planned [expr { $planned * $::env(SPARE_GROUPS) }]
+  set start_area [expr { $used * $core_um2 }]
+  set record [open $start_file w]
+  puts $record $start_area
+  close $record
+  set start [expr { ($start_area + $planned) / $core_um2 }]
+  verdict [expr { abs($start - $::env(TARGET_UTILIZATION)) <= 0.005 && $spare_cells == 0 }] utilization \
+    [format "%.2f%% on the floorplan with %.1f um2 of planned spares (%.2f%% without), target %.0f%%" \
+    [expr { 100 * $start }] $planned [expr { 100 * $used }] [expr { 100 * $::env(TARGET_UTILIZATION) }]]
+} elseif { ![file exists $start_file] } {
+  verdict 0 utilization "no floorplan area in $start_file: check the floorplan first"
 } else {
-  puts [format "Placed utilization %.2f%%" [expr { 100 * $used }]]
+  set record [open $start_file]
+  set start_area [string trim [read $record]]
+  close $record
+  set start [expr { ($start_area + $spare_area) / $core_um2 }]
+  verdict [expr { abs($start - $::env(TARGET_UTILIZATION)) <= 0.005 && $spare_cells > 0 }] utilization \
+    [format "%.2f%% on the placed database, the floorplan's cells with %d spare cells of %.1f um2, target %.0f%%" \
+    [expr { 100 * $start }] $spare_cells $spare_area [expr { 100 * $::env(TARGET_UTILIZATION) }]]
+  puts [format "Placed utilization %.2f%%, repair and scan buffers included" [expr { 100 * $used }]]
 }
 
 # Flow settings
@@ -549,6 +580,61 @@ foreach inst [$block getInsts] {
 }
 verdict [expr { $unbuffered == 0 && $widest <= 64 }] scan_enable \
   "$unbuffered scan enables without a buffer, widest buffer drives $widest"
+
+# Spare groups
+# Each group is fixed, off the macro rows and 2 um clear of their west faces,
+# with every gate input and flop D on its tie-low net. Gates and ties are
+# dont_touch and flops are not, and each flop is clocked by clk or reg_clk.
+set clearance [expr { round($::env(SPARE_MACRO_CLEARANCE_UM) * [$block getDbUnitsPerMicron]) }]
+set spare_faults {}
+set groups [dict create]
+set spare_clocks [list [[$block findBTerm clk] getNet] [[[$block findInst register_clock.gate.gate] findITerm GCLK] getNet]]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(spare_[0-9]+)_(.*)$} [$inst getName] -> group role] } {
+    continue
+  }
+  dict lappend groups $group $inst
+  set master [[$inst getMaster] getName]
+  set flop [is_scan_flop [$inst getMaster]]
+  if { ![$inst isFixed] } {
+    lappend spare_faults "[$inst getName] not fixed"
+  }
+  if { [$inst isDoNotTouch] == $flop } {
+    lappend spare_faults "[$inst getName] dont_touch [$inst isDoNotTouch]"
+  }
+  set box [$inst getBBox]
+  foreach macro [payload_macros] {
+    set macro_box [$macro getBBox]
+    if { [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin] \
+        && [$box xMax] > [$macro_box xMin] - $clearance } {
+      lappend spare_faults "[$inst getName] beside or east of [$macro getName]"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr { $net == "NULL" ? "" : [$net getName] }]
+    if { $flop && $pin == "CLK" } {
+      if { [lsearch -exact $spare_clocks $net] < 0 } {
+        lappend spare_faults "[$inst getName]/CLK on '$net_name'"
+      }
+      continue
+    }
+    if { $flop && ($pin == "SI" || $pin == "SE") } {
+      continue
+    }
+    if { $net_name != "${group}_low" } {
+      lappend spare_faults "[$inst getName]/$pin on '$net_name'"
+    }
+  }
+}
+set group_sizes [lsort -unique [lmap group [dict keys $groups] { llength [dict get $groups $group] }]]
+verdict [expr { [llength $spare_faults] == 0 && [dict size $groups] == $::env(SPARE_GROUPS) \
+    && $group_sizes == [llength $::env(SPARE_CELLS)] }] spares \
+  "[dict size $groups] groups of $group_sizes cells, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
 
 puts "$passed passed, $failed failed"
 if { $failed > 0 } {

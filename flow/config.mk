@@ -57,6 +57,18 @@ export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/pdn_finish.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.27
 
+# Spare cells
+# Groups stand on a grid of 15 to 16 um over the rows west of the macros and
+# between the macro rows, 2 um or more from any macro's west face. The
+# floorplan adds their area to the core, because the netlist has none, and
+# the hook after global placement creates them before the chains are
+# stitched. Each group holds the cells below, in this order along its row.
+export SPARE_GROUPS             = 29
+export SPARE_PITCH_UM           = 16
+export SPARE_MACRO_CLEARANCE_UM = 2.0
+export SPARE_CELLS = INVx1 INVx1 INVx1 NAND2xp5 NAND2xp5 NOR2xp67 NOR2xp67 TIELOx1 TIEHIx1 \
+  OAI21xp5 AO22x2 XOR2x2 BUFx4 HB1xp67 SDFHx1
+
 # Placement
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
@@ -68,24 +80,19 @@ export SCAN_CHAINS            = 16
 # Setup margins by stage, in ps
 # A margin is what the stage's worst slack reads over extracted sign-off, so
 # that the stage's slack less its margin lands 0 to 40 ps under sign-off.
-# Setup repair after placement runs only where a stage misses its margin, so
-# the tree and global routing keep the cells that placement chose. Each
-# margin lies inside the window that five routed runs leave (run
-# stage-margins), and the specification derives them under Stage margins.
-# Placement has ideal clocks. Since the macros join the tree as sinks of
-# their own, balanced with the flops, the worst paths run from the tag
-# registers into the macros' read addresses, and the tree costs them about
-# 40 ps that placement does not see. With 20 ps placement read 18.7 ps over
-# sign-off (run signoff-3), so the margin is 40 ps.
+# Each margin aims at 20 ps under sign-off on the layout with spares (run
+# spares-1), and the specification derives them under Stage margins.
+# Placement has ideal clocks, and the tree costs the tag-register paths into
+# the macros' read addresses about 40 ps that placement does not see. Its
+# repair always runs, and with 40 ps the stage read 18.2 ps under sign-off.
 export PLACE_SETUP_MARGIN = 40
-# The tree read 4 to 24 ps under sign-off. The low end is the dispatch_ready
-# output, which the flow times 19 ps lower than sign-off does.
-export CTS_SETUP_MARGIN = 6
-# Global routes read 23 to 60 ps under sign-off, because their wire estimate
-# is 13 to 21 ps slower than extraction on the average worst path and more
-# on the paths into the macros. At -18 ps the stage read 59.8 ps under
-# sign-off (run signoff-3), so the margin is -25 ps.
-export GRT_SETUP_MARGIN = -25
+# Setup repair on the tree and on the global routes runs only where the
+# stage misses its margin, so a margin under the stage's slack changes no
+# cell. The tree read 72.3 ps and sign-off 69.3 ps.
+export CTS_SETUP_MARGIN = 20
+# Global routes read 50.5 ps, because their wire estimate is slower than
+# extraction on the paths into the macros.
+export GRT_SETUP_MARGIN = 0
 
 # Clock tree
 # The tree uses the kit's LVT buffers and inverters, and the design's own

@@ -39,9 +39,16 @@ foreach inst [$block getInsts] {
 if { $macro_master == "" } {
   utl::error FLW 901 "No payload macro found in the netlist."
 }
-set core_area [expr { ($cell_area + $macro_area) / $::env(TARGET_UTILIZATION) }]
-puts [format "Cell area after scan swap %.1f um2 (%d flops), macros %.1f um2, core %.1f um2" \
-  $cell_area $flop_count $macro_area $core_area]
+
+# Add the spare groups, which the hook after global placement creates
+set spare_area 0.0
+foreach cell $::env(SPARE_CELLS) {
+  set spare_area [expr { $spare_area + [master_area [find_master ${cell}_ASAP7_75t_R]] }]
+}
+set spare_area [expr { $spare_area * $::env(SPARE_GROUPS) }]
+set core_area [expr { ($cell_area + $spare_area + $macro_area) / $::env(TARGET_UTILIZATION) }]
+puts [format "Cell area after scan swap %.1f um2 (%d flops), spares %.1f um2, macros %.1f um2, core %.1f um2" \
+  $cell_area $flop_count $spare_area $macro_area $core_area]
 
 # Read the M4 track grid that the platform will lay
 set tracks [open $::env(MAKE_TRACKS)]
@@ -85,6 +92,8 @@ proc on_tracks { edge heights mirrored } {
 # ends on its upper edge, so both edges decide whether the pins meet tracks.
 # Of the row counts that put both rows' pins on tracks, the one whose 1.5 to
 # 1 die leaves the narrowest east and west margins above their minimum wins.
+# The core is a whole number of site pairs wide, so that equal east and west
+# margins keep the die at its even site count.
 set margin_y_rows [expr { int(ceil($::env(DIE_MARGIN_Y_UM) / $row_height - 1e-6)) }]
 set best ""
 for { set south_rows $margin_y_rows } { $south_rows < $margin_y_rows + 16 && $best == "" } \
@@ -101,7 +110,7 @@ for { set south_rows $margin_y_rows } { $south_rows < $margin_y_rows + 16 && $be
       continue
     }
     set height [expr { $rows * $row_height }]
-    set width [expr { ceil($core_area / $height / $site_width) * $site_width }]
+    set width [expr { 2 * ceil($core_area / $height / $site_width / 2) * $site_width }]
     set die_height [expr { $height + 2 * $margin_y }]
     set margin_x_sites [expr { round(($::env(DIE_ASPECT_RATIO) * $die_height - $width) / 2 / $site_width) }]
     set margin_x [expr { $margin_x_sites * $site_width }]

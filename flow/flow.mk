@@ -39,7 +39,7 @@ ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 
 FLOOR_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl floorplan.tcl scan_swap.tcl pins.tcl \
   macros.tcl tapcell.tcl pdn.tcl pdn_finish.tcl)
-PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl scan_stitch.tcl place_repair.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl spare_cells.tcl scan_stitch.tcl place_repair.tcl)
 
 .PHONY: floorplan place place_report place_image check_placed check_placed_case
 
@@ -97,7 +97,7 @@ check_placed: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
 	exit $$status
 
 # The check must fail on the broken case, on each check that the case breaks
-CASE_FAILS = utilization die_shape routing_layers m8_straps macro_rows macro_pin_tracks pin_sides keep_outs chains \
+CASE_FAILS = utilization die_shape routing_layers m8_straps macro_rows macro_pin_tracks pin_sides keep_outs chains spares \
   macro_legal supply_pins
 
 check_placed_case: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
@@ -209,6 +209,18 @@ $(FLOW_ROOT)/runs/route.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/route
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -exit $(FLOW_ROOT)/flow/route_image.tcl
+
+# Spare group picture
+.PHONY: spare_image
+
+PYTHON_EXE ?= python3
+SPARE_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
+
+spare_image: $(FLOW_ROOT)/runs/spares.png
+
+$(FLOW_ROOT)/runs/spares.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/spare_image.py
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/spare_image.py $< $@ $(SPARE_IMAGE_LEFS)
 
 # Hand-off views: GDS, scan netlist and chains, abstract, and parasitics,
 # constraints and timing model of each mode at each corner

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Add the spare groups first, so that their flops join the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set buffer_master [find_master BUFx4f_ASAP7_75t_R]
@@ -262,7 +265,7 @@ close $record
 # Remove the tie cells that drove the scan outputs
 foreach inst [$block getInsts] {
   set output [output_iterm $inst]
-  if { $output == "NULL" || ![regexp {^TIE} [[$inst getMaster] getName]] } {
+  if { $output == "NULL" || ![regexp {^TIE} [[$inst getMaster] getName]] || [regexp {^spare_} [$inst getName]] } {
     continue
   }
   set net [$output getNet]

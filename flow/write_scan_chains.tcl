@@ -104,7 +104,12 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr 
   incr listed [llength $order]
   lappend lengths [llength $order]
 }
+
+# List the spare flops, which hold no function until a metal-only change uses one
+set spares [lsort [lmap inst $flops { expr { [regexp {^spare_[0-9]+_} [$inst getName]] ? [netlist_name $inst] : [continue] } }]]
+puts $chain_file "spares [llength $spares] [join $spares]"
 close $chain_file
+puts "Scan: [llength $spares] spare flops"
 if { $chain == 0 } {
   utl::error FLW 924 "The design has no scan_in ports."
 }

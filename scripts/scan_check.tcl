@@ -17,6 +17,7 @@ file mkdir $work
 
 # Read the chain order
 # Each line reads: chain N LENGTH scan_in[N] FLOP... scan_out[N]
+# The views' file ends with a line that lists the spare flops, which the chains hold too.
 set chains [dict create]
 set input [open $chain_file r]
 set line_number 0
@@ -27,6 +28,9 @@ while { [gets $input line] >= 0 } {
   }
   set words [regexp -all -inline {\S+} $line]
   lassign $words keyword index length first
+  if { $keyword == "spares" } {
+    continue
+  }
   set flops [lrange $words 4 end-1]
   if { $keyword != "chain" || ![string is integer -strict $index] || ![string is integer -strict $length]
        || $first != "scan_in\[$index\]" || [lindex $words end] != "scan_out\[$index\]"

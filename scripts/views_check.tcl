@@ -1405,9 +1405,14 @@ set listed [dict create]
 set problems {}
 set lengths {}
 set chain_count 0
+set spare_lines {}
 foreach line [split [string trim [read_text $chain_path]] "\n"] {
   set words [regexp -all -inline {\S+} $line]
   lassign $words keyword chain length first
+  if { $keyword == "spares" } {
+    lappend spare_lines [lrange $words 1 end]
+    continue
+  }
   set flops [lrange $words 4 end-1]
   if { $keyword != "chain" || $chain != $chain_count || $first != "scan_in\[$chain\]" \
       || [lindex $words end] != "scan_out\[$chain\]" } {
@@ -1444,6 +1449,18 @@ foreach flop [dict keys $scan_cells] {
 }
 if { $unlisted > 0 } {
   lappend problems "$unlisted scan flops of the netlist in no chain"
+}
+
+# Spare flops, listed once and held by the chains
+set spare_flops [lsort [lmap flop [dict keys $scan_cells] { expr { [regexp {^spare_[0-9]+_} $flop] ? $flop : [continue] } }]]
+if { [llength $spare_lines] != 1 } {
+  lappend problems "[llength $spare_lines] lines of spare flops, not one"
+} else {
+  set spare_words [lindex $spare_lines 0]
+  if { [lindex $spare_words 0] != [llength $spare_words] - 1 \
+      || [lsort [lrange $spare_words 1 end]] != $spare_flops } {
+    lappend problems "the spare line lists [expr { [llength $spare_words] - 1 }] flops, the netlist holds [llength $spare_flops] spare flops"
+  }
 }
 verdict [expr { [llength $problems] == 0 && $chain_count > 0 }] scan_chains \
   "axum_sch_scan_chains.txt lists $chain_count chains of [::tcl::mathfunc::min {*}$lengths] to\

@@ -106,3 +106,13 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Give a spare gate a logic input and clear its dont_touch
+if { $::check_stage == "placed" } {
+  set spare [$block findInst spare_03_nand0]
+  $spare setDoNotTouch 0
+  [$block findNet spare_03_low] setDoNotTouch 0
+  set input [$spare findITerm A]
+  $input disconnect
+  $input connect [[$block findBTerm "dispatch_valid\[1\]"] getNet]
+}
