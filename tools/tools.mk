@@ -12,16 +12,23 @@ SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
 SYNTH_VT ?= RVT LVT SLVT
 SYNTH_THREADS ?= $(THREADS)
 
-# Synthesis
-$(SYNTH_DIR)/axum_sch.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_FILES) flow/rc_fit.tcl
-	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: $(SYNTH) into $(SYNTH_DIR)"
-	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(SYNTH_DIR) \
-	    RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" \
+# Synthesize RTL into a folder
+# Arguments: the folder, the RTL files.
+define synthesize
+	@mkdir -p $(1)
+	@echo "synth: $(SYNTH) into $(1)"
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) \
+	    RTL_FILES="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" \
 	    SYNTH_THREADS=$(SYNTH_THREADS) SIGNOFF_HOME=$(SIGNOFF_HOME) ENTRIES=$(ENTRIES) \
-	    $(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
-	grep -h -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/report.txt
-	cp $(FUNC_SDC) $(SYNTH_DIR)/axum_sch.sdc
+	    $(SYNTH) tools/synth.tcl 2>&1 | tee $(1)/synth.log
+	grep -h -E '^Note: \[FLOW-04[0-6]\]' $(1)/synth.log >> $(1)/report.txt
+	cp $(FUNC_SDC) $(1)/axum_sch.sdc
+endef
+
+SYNTH_INPUTS = $(FUNC_SDC) tools/synth.tcl $(TECH_FILES) flow/rc_fit.tcl
+
+$(SYNTH_DIR)/axum_sch.v: $(RTL_FILES) $(SYNTH_INPUTS)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # Equivalence of the flow's last netlist with the RTL, scan held off
 EQ_NETLIST ?= $(SYNTH_DIR)/axum_sch.v
