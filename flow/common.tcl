@@ -119,3 +119,52 @@ proc repair_setup_below_margin { margin } {
   }
   repair_timing -setup -setup_margin $margin -repair_tns $::env(TNS_END_PERCENT)
 }
+
+# Give each cell's master, place, orientation and placement status
+# Fillers are left out unless asked for, because repair takes them out and
+# fills the rows again.
+proc cell_states { block { with_fillers 0 } } {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    if { !$with_fillers && [[$inst getMaster] isFiller] } {
+      continue
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $states
+}
+
+# Read the technology and cell abstracts, for a session that starts from a DEF
+proc read_abstracts { } {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Give the wire length of a net on each routing layer, in microns
+proc layer_lengths { net } {
+  set lengths [dict create]
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $lengths
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if { ![dict exists $lengths $layer] } {
+      dict set lengths $layer 0.0
+    }
+    set length [expr { abs([$shape getDX] - [$shape getDY]) / double($dbu) }]
+    dict set lengths $layer [expr { [dict get $lengths $layer] + $length }]
+  }
+  return [dict map { layer length } $lengths { format %.3f $length }]
+}

@@ -7,14 +7,17 @@ ECO_WORK   ?= $(FLOW_WORK)/objects/asap7/axum_sch/base/eco
 ECO_LOG    ?= 5_eco
 ECO_CORNERS = slow fast
 
-ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl grt_prepare.tcl eco.tcl eco_timing.tcl eco_report.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl grt_prepare.tcl eco.tcl eco_timing.tcl eco_report.tcl \
+  eco_figures.tcl)
 ECO_FILES = ECO_WORK=$(abspath $(ECO_WORK)) ECO_FIGURES=$(abspath $(ECO_WORK))/figures.txt \
   ECO_CHANGES=$(abspath $(ECO_WORK))/changes.txt
 
 # Time a database at each corner, one corner a session
-# Arguments: the database, before or after.
+# Arguments: the database, before or after, and the variant whose logs get
+# the sessions' (base if left out).
 eco_timing = for corner in $(ECO_CORNERS); do \
-    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$(ECO_LOG)_$(2)_$$corner \
+    $(ORFS) FLOW_VARIANT=$(or $(3),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl \
+      RUN_LOG_NAME_STEM=$(ECO_LOG)_$(2)_$$corner \
       $(ECO_FILES) ECO_TIMING_ODB=$(abspath $(1)) ECO_TIMING_LABEL=$(2) ECO_CORNER=$$corner || exit 1; \
   done
 

@@ -62,19 +62,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Give each cell's master and place, fillers left out
-proc cell_states { block } {
-  set states [dict create]
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isFiller] } {
-      continue
-    }
-    dict set states [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
 # Give the pins of each signal net
 proc net_pins { block } {
   set pins [dict create]

@@ -20,32 +20,8 @@ set fields {
 }
 
 # Read the figures of each corner, before and after
-set figures [dict create]
-set input [open $figures_file]
-foreach line [split [read $input] "\n"] {
-  if { [string trim $line] == "" } {
-    continue
-  }
-  if { [catch { lassign $line label corner } ] || [lsearch -exact { before after } $label] < 0
-       || [lsearch -exact $corners $corner] < 0 || [dict exists $figures $label $corner] } {
-    fail "unexpected line in $figures_file: $line"
-  }
-  set values [lrange $line 2 end]
-  foreach name [dict keys $fields] {
-    if { ![dict exists $values $name] || ![string is double -strict [dict get $values $name]] } {
-      fail "no number for $name in $figures_file: $line"
-    }
-  }
-  dict set figures $label $corner $values
-}
-close $input
-foreach label { before after } {
-  foreach corner $corners {
-    if { ![dict exists $figures $label $corner] } {
-      fail "no $label figures for the $corner corner in $figures_file"
-    }
-  }
-}
+source [file join [file dirname [info script]] eco_figures.tcl]
+set figures [read_figures $figures_file $corners [dict keys $fields] 1]
 
 # Read what the change did
 set repair ""

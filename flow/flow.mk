@@ -3,9 +3,11 @@
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/axum_sch/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/axum_sch/base
-FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/axum_sch/base
+# Folder of one kind (results, reports, logs or objects) of a flow variant
+flow_folder = $(FLOW_WORK)/$(1)/asap7/axum_sch/$(2)
+FLOW_RESULTS := $(call flow_folder,results,base)
+FLOW_REPORTS := $(call flow_folder,reports,base)
+FLOW_LOGS    := $(call flow_folder,logs,base)
 FLOW_THREADS ?= $(if $(THREADS),$(THREADS),8)
 
 # Inputs, named as the top Makefile builds them
@@ -125,16 +127,24 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_CELLS) $(CTS_S
 
 # Skew and insertion of each clock, one corner a session
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+# File that gets each clock's skew, mean insertion and port skew, if set
+CLOCK_FIGURES ?=
+
+# Report the clocks of a database
+# Arguments: the database, a label for its logs and figures, the report,
+# the corners and the variant whose logs get the sessions'.
+clock_reports = for corner in $(4); do \
+    $(ORFS) FLOW_VARIANT=$(5) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_clocks.tcl \
+      RUN_LOG_NAME_STEM=clocks_$(2)_$$corner CLOCK_ODB=$(abspath $(1)) CLOCK_LABEL=$(2) \
+      CLOCK_CORNER=$$corner CLOCK_REPORT=$(3) CLOCK_FIGURES=$(CLOCK_FIGURES) || exit 1; \
+  done
+
+CLOCK_NAME = $(basename $(notdir $(CLOCK_ODB)))
 
 clock_report: $(CLOCK_ODB) $(FLOW_ROOT)/flow/report_clocks.tcl
-	rm -f $(FLOW_REPORTS)/clocks_$(basename $(notdir $(CLOCK_ODB))).rpt
-	for corner in slow fast typical; do \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_clocks.tcl \
-	    RUN_LOG_NAME_STEM=clocks_$(basename $(notdir $(CLOCK_ODB)))_$$corner \
-	    CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=$$corner \
-	    CLOCK_REPORT=$(FLOW_REPORTS)/clocks_$(basename $(notdir $(CLOCK_ODB))).rpt || exit 1; \
-	done
-	cat $(FLOW_REPORTS)/clocks_$(basename $(notdir $(CLOCK_ODB))).rpt
+	rm -f $(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt
+	$(call clock_reports,$(CLOCK_ODB),$(CLOCK_NAME),$(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt,slow fast typical,base)
+	cat $(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt
 
 # The clock report must fail on a database without a clock tree
 clock_report_case: $(FLOW_RESULTS)/3_place.odb
@@ -195,10 +205,16 @@ FINAL_FILES = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds)
 
 final: $(FINAL_FILES)
 
+# Final files of a variant from its 6_1_fill.odb and 5_route.sdc
+# Argument: the variant.
+define finish_variant
+	$(ORFS) FLOW_VARIANT=$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
 $(FINAL_FILES) &: $(FLOW_RESULTS)/5_eco.odb
 	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
-	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
-	$(ORFS) do-gds
+	$(call finish_variant,base)
 
 # Routed layout picture
 .PHONY: route_image
@@ -225,14 +241,14 @@ $(FLOW_ROOT)/runs/spares.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/spar
 # Hand-off views: GDS, scan netlist and chains, abstract, and parasitics,
 # constraints and timing model of each mode at each corner
 VIEW_DIR := $(FLOW_ROOT)/build/views
-VIEW_OBJECTS = $(FLOW_WORK)/objects/asap7/axum_sch/base
-VIEW_ODB = $(FLOW_RESULTS)/6_final.odb
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
-VIEW_FILES = $(addprefix $(VIEW_DIR)/axum_sch,.gds .v _scan_chains.txt .lef \
+# The views in a folder
+view_files = $(addprefix $(1)/axum_sch,.gds .v _scan_chains.txt .lef \
   $(addsuffix .spef,$(addprefix _,$(VIEW_CORNERS))) \
   $(foreach view,$(VIEW_TIMING),_$(view).sdc _$(view).lib))
+VIEW_FILES = $(call view_files,$(VIEW_DIR))
 VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl write_scan_chains.tcl write_parasitics.tcl \
   write_constraints.tcl write_views.tcl)
 
@@ -240,28 +256,34 @@ VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl write_scan_chains.tcl w
 
 views: $(VIEW_FILES)
 
+# Write the views of a variant's final database into a folder
 # Each corner is written in sessions of its own, because with several corners
 # loaded the fast model takes the slow corner's delays.
-$(VIEW_FILES) &: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-	mkdir -p $(VIEW_DIR) $(VIEW_OBJECTS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/axum_sch.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/axum_sch.v
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_scan_chains.tcl RUN_LOG_NAME_STEM=views_scan_chains \
-	  VIEW_ODB=$(VIEW_ODB) VIEW_CHAINS=$(VIEW_DIR)/axum_sch_scan_chains.txt
+# Arguments: the variant, the folder.
+define write_views
+	mkdir -p $(2) $(call flow_folder,objects,$(1))
+	cp $(call flow_folder,results,$(1))/6_final.gds $(2)/axum_sch.gds
+	cp $(call flow_folder,results,$(1))/6_final.v $(2)/axum_sch.v
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_scan_chains.tcl RUN_LOG_NAME_STEM=views_scan_chains \
+	  VIEW_ODB=$(call flow_folder,results,$(1))/6_final.odb VIEW_CHAINS=$(2)/axum_sch_scan_chains.txt
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_parasitics.tcl RUN_LOG_NAME_STEM=views_$${corner}_spef \
-	    VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_DIR)/axum_sch_$$corner.spef || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_parasitics.tcl RUN_LOG_NAME_STEM=views_$${corner}_spef \
+	    VIEW_ODB=$(call flow_folder,results,$(1))/6_final.odb VIEW_CORNER=$$corner VIEW_SPEF=$(2)/axum_sch_$$corner.spef || exit 1; \
 	  for mode in $(VIEW_MODES); do \
 	    view=$${mode}_$$corner; \
 	    mode_sdc=$$([ $$mode = func ] && echo $(abspath $(FLOW_SDC)) || echo $(abspath $(FLOW_SHIFT_SDC))); \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=views_$${view}_sdc \
-	      VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_DIR)/axum_sch_$$corner.spef \
-	      VIEW_MODE_SDC=$$mode_sdc VIEW_SDC=$(VIEW_DIR)/axum_sch_$$view.sdc || exit 1; \
-	    grep -v '^set_driving_cell' $(VIEW_DIR)/axum_sch_$$view.sdc > $(VIEW_OBJECTS)/views_$$view.sdc; \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$${view}_lib \
-	      VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_DIR)/axum_sch_$$corner.spef \
-	      VIEW_MODEL_SDC=$(VIEW_OBJECTS)/views_$$view.sdc VIEW_LIBRARY=axum_sch_$$view \
-	      VIEW_LIB=$(VIEW_DIR)/axum_sch_$$view.lib \
-	      VIEW_LEF=$$([ $$view = func_slow ] && echo $(VIEW_DIR)/axum_sch.lef) || exit 1; \
+	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=views_$${view}_sdc \
+	      VIEW_ODB=$(call flow_folder,results,$(1))/6_final.odb VIEW_CORNER=$$corner VIEW_SPEF=$(2)/axum_sch_$$corner.spef \
+	      VIEW_MODE_SDC=$$mode_sdc VIEW_SDC=$(2)/axum_sch_$$view.sdc || exit 1; \
+	    grep -v '^set_driving_cell' $(2)/axum_sch_$$view.sdc > $(call flow_folder,objects,$(1))/views_$$view.sdc; \
+	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$${view}_lib \
+	      VIEW_ODB=$(call flow_folder,results,$(1))/6_final.odb VIEW_CORNER=$$corner VIEW_SPEF=$(2)/axum_sch_$$corner.spef \
+	      VIEW_MODEL_SDC=$(call flow_folder,objects,$(1))/views_$$view.sdc VIEW_LIBRARY=axum_sch_$$view \
+	      VIEW_LIB=$(2)/axum_sch_$$view.lib \
+	      VIEW_LEF=$$([ $$view = func_slow ] && echo $(2)/axum_sch.lef) || exit 1; \
 	  done; \
 	done
+endef
+
+$(VIEW_FILES) &: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	$(call write_views,base,$(VIEW_DIR))

@@ -75,6 +75,7 @@ puts $report ""
 puts $report [format "%-8s %6s %8s %8s %8s %7s %9s %10s %9s" clock flops "min" mean "max" skew \
   "max slew" "port regs" "port skew"]
 set details {}
+set figures {}
 set missing {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -133,6 +134,8 @@ foreach clock [all_clocks] {
   puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %7.1f %9.1f %10d %9.1f" $name [llength $flops] \
     $least $mean $most [expr { $most - $least }] $slew $port_count $port_worst]
   lappend details [list $name $offsets $macros $mean $ranked $slew_pin]
+  lappend figures $name [list skew [format %.1f [expr { $most - $least }]] mean [format %.1f $mean] \
+    port_skew [format %.1f $port_worst]]
 }
 
 # List the port registers furthest from the mean, and the macros
@@ -177,6 +180,13 @@ foreach clock_name {clk reg_clk} {
 }
 puts $report ""
 close $report
+
+# Add the figures of each clock to a file, where one is given
+if { [info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES) != "" } {
+  set output [open $::env(CLOCK_FIGURES) a]
+  puts $output [list $::env(CLOCK_LABEL) $report_corner {*}$figures]
+  close $output
+}
 puts "Clock report for the $report_corner corner appended to $::env(CLOCK_REPORT)"
 if { [llength $missing] > 0 } {
   puts "FAIL clock_report: [join $missing {; }]"

@@ -1,4 +1,4 @@
-include = "signoff/axum_sch.limits.toml"
+include = ["signoff/axum_sch.limits.toml", "signoff/axum_sch_shared.toml"]
 design = "design.json"
 
 [files]
@@ -6,82 +6,6 @@ synth = "build/synth/axum_sch.v"
 def = "build/flow/results/asap7/axum_sch/base/6_final.def"
 gds = "build/flow/results/asap7/axum_sch/base/6_final.gds"
 
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["sim/fakeregfile_32x46.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/axum_sch_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/axum_sch_shift.sdc"]
-
-# Project budgets for the ports that the specification leaves open
-# Rename registers dispatch_ready before it steers the next group
-[[timing.port]]
-name = ["dispatch_ready"]
-modes = ["func"]
-output_ns = [0.0, 0.8]
-
-# The clock controller drives reg_phase from a register beside the block
-[[timing.port]]
-name = ["reg_phase"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-
-# Scan pins are idle in functional mode but stay timed
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-
-# Scan shift at 100 MHz from the tester's pads
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Every port is driven by a mid-size buffer and sees a short wire
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# Only OKAY and SLVERR are answered, so the low response bits stay zero
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the slave answers only OKAY (0) and SLVERR (2)"
-
-# Scan is stitched into the layout after global placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches 16 chains after global placement; functional mode holds scan off"
-
-# Both resets are asynchronous pins that enter their two-stage synchronizers only
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset is synchronized for assertion and release in its own domain"
-
-# Bit 21 of the port 0 event counter needs over two million cycles, because port 0 issues once a cycle at most.
-# The run stands here because design.json holds the twelve runs allowed, and so it stays out of the gate-level runs.
-[[extra_bench]]
-top = "axum_sch_tb"
-files = ["model/axum_sch_model.sv", "tb/axum_sch_scoreboard.sv", "tb/axum_sch_tb.sv", "sim/fakeregfile_32x46.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=long_count"]
-
-# Power from the steady window of the sustained workload
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
+# Sources of the bench and the macro model
+[vars]
+source = "."

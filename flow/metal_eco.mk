@@ -1,0 +1,110 @@
+# Metal-only ECO on the released database
+
+# A change folder holds change.tcl and, for a change of function, rtl.patch
+# against the project's sources. The variant takes the folder's name.
+CHANGE ?= tests/cases/status_core_reset
+METAL_ECO_VARIANT = $(notdir $(patsubst %/,%,$(CHANGE)))
+METAL_ECO_DIR     = build/metal_eco/$(METAL_ECO_VARIANT)
+METAL_ECO_WORK    = $(FLOW_ROOT)/$(METAL_ECO_DIR)
+METAL_ECO_SOURCE  = $(METAL_ECO_DIR)/source
+METAL_ECO_SYNTH   = $(METAL_ECO_DIR)/synth
+METAL_ECO_RESULTS = $(call flow_folder,results,$(METAL_ECO_VARIANT))
+METAL_ECO_REPORT  = $(call flow_folder,reports,$(METAL_ECO_VARIANT))/metal_eco.rpt
+METAL_ECO_VIEWS   = $(FLOW_ROOT)/build/views_$(METAL_ECO_VARIANT)
+METAL_ECO_FINAL   = $(addprefix $(METAL_ECO_RESULTS)/6_final.,odb def v gds)
+METAL_ECO_CORNERS = slow fast
+
+METAL_ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl grt_prepare.tcl metal_eco_edit.tcl \
+  metal_eco_route.tcl metal_eco_database.tcl) $(FLOW_ROOT)/tools/hooks_metal_eco.tcl
+METAL_ECO_EDIT    = $(METAL_ECO_WORK)/edit
+METAL_ECO_FILES = METAL_ECO_WORK=$(METAL_ECO_EDIT) METAL_ECO_CHANGES=$(METAL_ECO_EDIT)/changes.txt \
+  METAL_ECO_WIRES=$(METAL_ECO_EDIT)/wires.txt METAL_ECO_EDITED_DEF=$(METAL_ECO_EDIT)/edited.def \
+  METAL_ECO_SPLICED_DEF=$(METAL_ECO_EDIT)/spliced.def METAL_ECO_DONT_TOUCH=$(METAL_ECO_EDIT)/dont_touch.txt
+
+.PHONY: metal_eco metal_eco_change metal_eco_case metal_eco_signoff
+
+# The variant must not take the released layout's name
+metal_eco_change:
+	@test -n "$(CHANGE)" -a -f "$(CHANGE)/change.tcl" -a "$(METAL_ECO_VARIANT)" != base \
+	  || { echo "metal_eco: CHANGE must name a folder with change.tcl, such as tests/cases/NAME, not base"; exit 1; }
+
+metal_eco: metal_eco_change $(METAL_ECO_DIR)/design.json $(METAL_ECO_RESULTS)/6_1_fill.odb \
+    $(METAL_ECO_SYNTH)/axum_sch.v $(call view_files,$(METAL_ECO_VIEWS)) $(METAL_ECO_REPORT)
+	@echo "metal_eco: variant $(METAL_ECO_VARIANT) in $(METAL_ECO_RESULTS), views in $(METAL_ECO_VIEWS)"
+	@cat $(METAL_ECO_REPORT)
+
+# Copy the sources and apply the change's patch to the copy
+# The copy's design.json names its files from the project's root, as
+# sign-off reads it.
+$(METAL_ECO_DIR)/design.json: design.json $(RTL_FILES) $(wildcard $(CHANGE)/rtl.patch)
+	rm -rf $(METAL_ECO_SOURCE)
+	mkdir -p $(METAL_ECO_SOURCE)
+	cp -r rtl model tb sim $(METAL_ECO_SOURCE)
+	cp --parents design.json doc/interface.rst $(METAL_ECO_SOURCE)
+	if [ -f $(CHANGE)/rtl.patch ]; then patch -p1 -d $(METAL_ECO_SOURCE) < $(CHANGE)/rtl.patch; fi
+	sed -E 's#"((rtl|model|tb|sim|doc)/[^"]*)"#"$(METAL_ECO_SOURCE)/\1"#g' $(METAL_ECO_SOURCE)/design.json > $@
+
+# Synthesize the changed RTL, the netlist that sign-off proves the layout equal to
+$(METAL_ECO_SYNTH)/axum_sch.v: $(METAL_ECO_DIR)/design.json $(SYNTH_INPUTS)
+	$(call synthesize,$(METAL_ECO_SYNTH),$$(sed -n '/"files"/,/]/p' $< | grep -o '$(METAL_ECO_SOURCE)/rtl/[^"]*'))
+
+# Edit the released database, route the changed nets and load the result
+# Each step stops the stage on a fault: the guard on the base layers, a net
+# left without a driver, routing violations, or a short or open in the
+# spliced design.
+$(METAL_ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def \
+    $(CHANGE)/change.tcl $(METAL_ECO_SCRIPTS)
+	rm -rf $(METAL_ECO_EDIT) $(METAL_ECO_RESULTS)
+	mkdir -p $(METAL_ECO_EDIT) $(METAL_ECO_RESULTS)
+	@echo "metal_eco: editing $(FLOW_RESULTS)/6_final.odb with $(CHANGE)/change.tcl"
+	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_edit.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco_edit $(METAL_ECO_FILES) METAL_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb \
+	  METAL_ECO_CHANGE=$(abspath $(CHANGE))/change.tcl
+	@echo "metal_eco: routing the changed nets"
+	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_route.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco_route $(METAL_ECO_FILES)
+	@echo "metal_eco: checking the spliced design"
+	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_database.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco_database $(METAL_ECO_FILES) METAL_ECO_OUTPUT_ODB=$@
+	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_ECO_RESULTS)/5_route.sdc
+
+# Final database, DEF, netlist, parasitics and GDS of the variant
+$(METAL_ECO_FINAL) &: $(METAL_ECO_RESULTS)/6_1_fill.odb
+	$(call finish_variant,$(METAL_ECO_VARIANT))
+
+# Hand-off views of the variant
+$(call view_files,$(METAL_ECO_VIEWS)) &: $(METAL_ECO_FINAL) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	$(call write_views,$(METAL_ECO_VARIANT),$(METAL_ECO_VIEWS))
+
+# Time the released and the changed layout, one corner a session, and report
+$(METAL_ECO_REPORT): ECO_WORK = $(METAL_ECO_WORK)/timing
+$(METAL_ECO_REPORT): ECO_LOG = metal_eco
+$(METAL_ECO_REPORT): ECO_CORNERS = $(METAL_ECO_CORNERS)
+$(METAL_ECO_REPORT): CLOCK_FIGURES = $(METAL_ECO_WORK)/timing/clocks.txt
+$(METAL_ECO_REPORT): $(METAL_ECO_FINAL) $(FLOW_ROOT)/flow/eco_timing.tcl $(FLOW_ROOT)/flow/report_clocks.tcl \
+    $(FLOW_ROOT)/flow/metal_eco_report.tcl $(FLOW_ROOT)/flow/eco_figures.tcl
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK) $(dir $@)
+	@echo "metal_eco: timing and clocks of the released and the changed layout"
+	$(call eco_timing,$(FLOW_RESULTS)/6_final.odb,before,$(METAL_ECO_VARIANT))
+	$(call eco_timing,$(METAL_ECO_RESULTS)/6_final.odb,after,$(METAL_ECO_VARIANT))
+	$(call clock_reports,$(FLOW_RESULTS)/6_final.odb,before,$(ECO_WORK)/clocks.rpt,$(METAL_ECO_CORNERS),$(METAL_ECO_VARIANT))
+	$(call clock_reports,$(METAL_ECO_RESULTS)/6_final.odb,after,$(ECO_WORK)/clocks.rpt,$(METAL_ECO_CORNERS),$(METAL_ECO_VARIANT))
+	tclsh $(FLOW_ROOT)/flow/metal_eco_report.tcl $(METAL_ECO_EDIT) $(ECO_WORK) $(FLOW_RESULTS)/6_final.def \
+	  $(METAL_ECO_RESULTS)/6_final.def "$(METAL_ECO_CORNERS)" $@
+
+# The stage must refuse an edit that adds or resizes a cell
+metal_eco_case:
+	@mkdir -p $(BUILD)
+	if $(MAKE) --no-print-directory metal_eco CHANGE=tests/cases/metal_eco_bad_edit \
+	    > $(BUILD)/metal_eco_case.log 2>&1; then \
+	  echo "FAIL metal_eco_case: the stage took an edit of the base layers"; exit 1; \
+	fi
+	grep '^FAIL metal_eco_guard: ' $(BUILD)/metal_eco_case.log \
+	  || { echo "FAIL metal_eco_case: the stage failed without the guard, see $(BUILD)/metal_eco_case.log"; exit 1; }
+	@echo "PASS metal_eco_case"
+
+# Whole sign-off of the variant, with the frozen check against the release
+metal_eco_signoff: metal_eco
+	signoff run signoff/axum_sch_metal_eco.toml -D change=$(METAL_ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff_$(METAL_ECO_VARIANT)
