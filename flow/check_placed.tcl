@@ -636,6 +636,44 @@ verdict [expr { [llength $spare_faults] == 0 && [dict size $groups] == $::env(SP
     && $group_sizes == [llength $::env(SPARE_CELLS)] }] spares \
   "[dict size $groups] groups of $group_sizes cells, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
 
+# Reach of the spare pool
+# The single-copy control logic is named by its registers' units. Distances
+# run from a cell's centre to the nearest edge of a group, in x plus y.
+set group_boxes [lmap group [dict keys $groups] {
+  set members [dict get $groups $group]
+  list [::tcl::mathfunc::min {*}[lmap inst $members { [$inst getBBox] xMin }]] \
+    [::tcl::mathfunc::min {*}[lmap inst $members { [$inst getBBox] yMin }]] \
+    [::tcl::mathfunc::max {*}[lmap inst $members { [$inst getBBox] xMax }]] \
+    [::tcl::mathfunc::max {*}[lmap inst $members { [$inst getBBox] yMax }]]
+}]
+set control_units {^(dispatch_stage|fairness|tag_broadcast|axi_lite_slave|control_registers|event_counters|register_clock|[a-z_]+_reset_sync)[.\\[]}
+set reach_all 0.0
+set reach_control 0.0
+set control_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" || [$master isFiller] || [regexp {^spare_} [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set nearest 1e12
+  foreach group $group_boxes {
+    lassign $group x0 y0 x1 y1
+    set reach [expr { max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1) }]
+    set nearest [expr { min($nearest, $reach) }]
+  }
+  set nearest [microns $nearest]
+  set reach_all [expr { max($reach_all, $nearest) }]
+  if { [is_scan_flop $master] && [regexp $control_units [$inst getName]] } {
+    incr control_count
+    set reach_control [expr { max($reach_control, $nearest) }]
+  }
+}
+puts [format "Spare reach: every cell within %.1f um of a group, the %d control registers within %.1f um" \
+  $reach_all $control_count $reach_control]
+
 puts "$passed passed, $failed failed"
 if { $failed > 0 } {
   exit 1

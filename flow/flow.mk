@@ -230,13 +230,13 @@ $(FLOW_ROOT)/runs/route.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/route
 .PHONY: spare_image
 
 PYTHON_EXE ?= python3
-SPARE_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
 
 spare_image: $(FLOW_ROOT)/runs/spares.png
 
-$(FLOW_ROOT)/runs/spares.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/spare_image.py
-	$(PYTHON_EXE) $(FLOW_ROOT)/flow/spare_image.py $< $@ $(SPARE_IMAGE_LEFS)
+$(FLOW_ROOT)/runs/spares.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/layout_image.py
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py --def $< --image $@ --lef $(IMAGE_LEFS)
 
 # Hand-off views: GDS, scan netlist and chains, abstract, and parasitics,
 # constraints and timing model of each mode at each corner

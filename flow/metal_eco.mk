@@ -108,3 +108,12 @@ metal_eco_case:
 metal_eco_signoff: metal_eco
 	signoff run signoff/axum_sch_metal_eco.toml -D change=$(METAL_ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff_$(METAL_ECO_VARIANT)
+
+# Picture of the changed metal over the cells around the change
+.PHONY: metal_eco_image
+
+metal_eco_image: $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png
+
+$(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png: $(METAL_ECO_FINAL) $(FLOW_ROOT)/flow/layout_image.py
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py --def $(METAL_ECO_RESULTS)/6_final.def --image $@ \
+	  --lef $(IMAGE_LEFS) --diff $(FLOW_RESULTS)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
