@@ -12,7 +12,7 @@ Placement and neighbours
 The block is a 115.02 by 76.68 um rectangle (8,820 um2), long side west to
 east, and the LEF abstract gives that outline. You can abut its neighbours
 at every edge: the rim between the die and the rows is 1.08 um north and
-south and 1.78 um east and west, and it holds only the pins and the halos
+south and 1.19 um east and west, and it holds only the pins and the halos
 of the payload macros, which sit flush with the north and south core edges
 in the east half.
 
@@ -37,7 +37,7 @@ grid's own pitch. Under M9, narrow M8 straps on the rails join the M9
 straps at every crossing of their own net, so the two layers form one
 mesh that spreads the current between your feed points.
 
-The block's static drop is 2.31% at sign-off (run ``release-1.0``), with every
+The block's static drop is 2.31% at sign-off (run ``release-1.1``), with every
 M9 strap held at the pin voltage and 2.5 mW counted for each payload macro.
 That figure is an estimate, because the macro's power is an assumption and
 not a characterized value. The 3% rail budget is shared between the levels,
@@ -86,6 +86,45 @@ shift order. The SDFH scan flops have an inverting output, so the values
 that arrive at ``scan_out`` are the shifted values inverted an odd or even
 number of times along the chain, as the scan netlist gives.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block holds 29 groups of spare cells, 435 cells and 41.0 um2 in all,
+so that a functional fix after the release can be made with metal and vias
+alone. Each group lies in one row and holds three INVx1, two NAND2xp5, two
+NOR2xp67, one AO22x2, one OAI21xp5, one XOR2x2, one BUFx4, one HB1xp67, one
+SDFHx1 scan flop, one TIELOx1 and one TIEHIx1, all RVT. The groups stand
+about 16 um apart west to east and 15 um south to north, over the rows west
+of the payload macros and between the two macro rows, and none in a macro
+channel or within 2 um of a macro's west face. Their instances are named
+``spare_NN_ROLE`` (for example ``spare_07_nand1``).
+
+Every spare gate input and each spare flop's D is tied low by the group's
+TIELO cell. Gate outputs are open. Each spare flop is an ungated sink of
+``clk``, or of the register clock in the two groups along the north
+register band, and sits in a scan chain, where it shifts like any other
+flop. In functional mode the spare flops hold 0 and drive nothing but the
+chain, so they add no function, and the block's equivalence proof shows
+them constant.
+
+A metal-only change is made on the released final database. You write the
+RTL change and a change script that wires the nearest free spares into the
+changed logic, and ``make metal_eco CHANGE=DIR`` applies it with no cell
+added, removed, moved or resized, routes the changed nets with every other
+net held as it is, and writes a new GDS and new views. Sign-off then
+compares the new layout with the released one and passes it only where the
+cells, their places, the pins and the outline are unchanged, and proves it
+equal to the changed RTL. What such a change gives you is a new GDS and new
+views of the same outline, pins and supplies. Only the metal and via masks
+differ, so the block's place in the chip, its supply connection and its
+abstract stay as they were, and you take the new timing models and SPEF
+into the chip's timing again.
+
+The pool serves fixes to the single-copy control logic: dispatch,
+allocation, fairness, flush, tag broadcast, the selects and tag mux, and the
+register block. A fix that touches each of the 64 entries needs more gates
+than the pool holds, and so needs new base layers.
+
 Hand-off views
 --------------
 
@@ -118,7 +157,8 @@ parasitics.
 
 Each line of the chain file reads ``chain N LENGTH scan_in[N] FLOP ...
 scan_out[N]``, with the flop next to ``scan_in[N]`` first and each flop by
-its instance name in the netlist. The file is traced from the routed
+its instance name in the netlist. A last line, ``spares COUNT FLOP ...``,
+lists the spare flops, which the chains hold too. The file is traced from the routed
 database, so it follows any buffer or inverter that repair put into a
 chain.
 

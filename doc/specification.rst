@@ -123,13 +123,14 @@ Cells at synthesis                 commit 0b7f901          21,428
 Registers at synthesis             commit 0b7f901          4,212
 ================================== ======================= ==============
 
-The core area is the cell area after the scan swap plus the macros' LEF
-footprint (8 x 6.08 x 16.8 um, 817 um2), over 0.46. At 64 entries that
-gives 8,306 um2, a core of 276 rows (74.52 um) by 111.46 um. The die around
-it is 1.5 to 1 and 115.02 by 76.68 um (8,820 um2). The outline recorded at
-the RTL freeze was 10,431 um2, with a 5.4 um rim that held a supply ring;
-the rim and the ring were taken out after the freeze (see Floorplan and the
-run record ``outline``). The RTL did not change.
+The core area is the cell area after the scan swap plus the spare cells
+plus the macros' LEF footprint (8 x 6.08 x 16.8 um, 817 um2), over 0.46.
+At 64 entries that gives 8,394 um2 (3,003 um2 of cells, 41 um2 of spares),
+a core of 276 rows (74.52 um) by 112.64 um. The die around it is 1.5 to 1
+and 115.02 by 76.68 um (8,820 um2). The outline recorded at the RTL freeze
+was 10,431 um2, with a 5.4 um rim that held a supply ring; the rim and the
+ring were taken out after the freeze (see Floorplan and the run record
+``outline``). The RTL did not change.
 
 Wakeup loop
 -----------
@@ -198,8 +199,10 @@ Floorplan
 The die is a 1.5 to 1 rectangle, long side west to east, and it is the
 outline that the core sees in the block's abstract. The core inside it
 holds the rows. Its area is the cell area after the scan swap plus the
-macros' LEF footprint, over 0.46, which puts the starting utilization at
-46%. The data flows west to east in bands.
+macros' LEF footprint and the spare cells, over 0.46, which puts the
+starting utilization at 46%. The core is a whole number of site pairs wide,
+so that the die keeps its 2,130 sites with equal margins east and west.
+The data flows west to east in bands.
 
 * The west band holds the dispatch register, the allocator, the fairness
   unit and the flush, retire and miss registers beside their pins.
@@ -228,7 +231,7 @@ South          4 rows    Both macro rows' pins meet M4 tracks only with a
                (1.08 um) south margin of 4 rows, or 4 plus a multiple of 8.
                          The north row's pins then meet them with 276 rows.
 North          4 rows    Same as the south, for the AXI4-Lite pins on M5.
-East and west  1.78 um   Sets the die's width to 1.5 times its height. At
+East and west  1.19 um   Sets the die's width to 1.5 times its height. At
                          least 1 um is kept for the pins' edge rules.
 ============== ========= ==================================================
 
@@ -269,6 +272,72 @@ the rails. The M8/M9 mesh spreads the current of a chip grid that feeds the
 M9 straps at its own pitch. The static drop stays within 3% of each rail
 with 2.5 mW counted for each macro.
 
+Spare cells
+-----------
+
+The layout holds 29 groups of spare cells for functional fixes made with
+metal and vias alone. They stand on a grid of 7 by 5 points at a pitch of
+16.09 by 14.90 um over the rows west of the macros and in the band between
+the two macro rows. The six points on the macro rows and their channels are
+left out, and no group lies within 2 um of a macro's west face, because the
+pin faces are the most crowded gcells of the block. Cells in a channel are
+served from the groups at the channel mouths, over the macros on M5 to M7.
+
+================= ===== ========== ==============================================
+Cell (RVT)        Count Area (um2) Use
+================= ===== ========== ==============================================
+INVx1             87    3.80       inversion, a register's true output from QN
+NAND2xp5          58    3.38
+NOR2xp67          58    5.07
+AO22x2            29    4.23       a register's write enable, an OR of two terms
+OAI21xp5          29    2.11
+XOR2x2            29    4.65       an inverter or buffer with a tie
+BUFx4             29    2.96
+HB1xp67           29    1.69       hold padding on a new path
+SDFHx1            29    10.57      a new register, clocked by clk or reg_clk
+TIELOx1, TIEHIx1  58    2.54       tie-offs
+Total             435   41.01      15 cells and 5.24 um of row a group
+================= ===== ========== ==============================================
+
+The hook after global placement finds the free row sites nearest each grid
+point by query, places the group there and fixes it, before the chains are
+stitched. Every gate input and each flop's D is on the group's tie-low net.
+Gates, ties and both tie nets are dont_touch. Flops are not, because the
+tree builder must connect them: each is an ungated sink of ``clk``, or of
+``reg_clk`` for the two groups along the north register band, and each sits
+in one of the 16 chains. Every cell lies within 24.0 um of a group, and every
+register of the single-copy control logic within 12.8 um (run ``spares-1``).
+
+The pool serves fixes to the single-copy control logic: dispatch,
+allocation, fairness, flush, tag broadcast, the selects and tag mux, and the
+register block. Because the SDFH flop drives QN alone, a new register
+takes a flop and an inverter, and one with a write enable takes the flop, the
+AO22 and two inverters (4 cells, 0.60 um2), so each group holds one gated
+bit. The 64 entries, their comparators and their age bits are replicated, and
+a fix that touches every copy (one more state bit or request term an entry)
+needs 64 flops or gates, more than the pool holds. Such a fix needs new base
+layers.
+
+Metal-only changes
+------------------
+
+A metal-only change starts from the released final database and the
+changed RTL. ``make metal_eco CHANGE=DIR`` patches a copy of the sources,
+synthesizes it (the netlist that sign-off proves the result equal to), and
+sources the change's script on the released database. The script takes the
+nearest free spares by query and rewires them and the changed nets. The
+stage refuses an edit that adds, removes, moves or resizes an instance, and
+fill, decap and taps stay where they are.
+
+The detailed router moves neighbouring wires and clock trunks even when they
+are fixed. So the stage routes the changed nets in a session from the DEF in
+which every other net is held as special wires, splices their new wiring
+back, and fails unless the rest of the DEF is as released byte for byte. The
+result is a flow variant with its own database, GDS and views, and sign-off
+runs on it with the frozen check against the released layout (base layers,
+placement, pins and outline), equivalence with the new netlist and every
+other check.
+
 Technology set-up
 -----------------
 
@@ -306,46 +375,40 @@ nothing while the stage meets them, and only the placement margin changes
 the layout.
 
 The table gives the split that ``make stage_endpoints`` read on the 100
-worst endpoints of the release layout (a rebuild of commit 5956f15, equal
-to that of run ``release-1.0``), as mean and standard deviation in ps (positive where the
-stage reads over sign-off), and each stage's worst slack against
-sign-off's in that run.
+worst endpoints of the layout with spares (run ``spares-1``), as means in ps
+(positive where the stage reads over sign-off), and each stage's worst
+slack less its margin against sign-off's +69.3 ps in that run. Each margin
+puts its stage about 20 ps under sign-off, the middle of the window.
 
-============== ============ ============ ========= ================= ======
-Stage          Clock tree   Wires        Repair    Worst slack over  Margin
-                                                   sign-off
-============== ============ ============ ========= ================= ======
-Placement      +28 (14)     +5 (8)       -1 (5)    +34.1             40
-Clock tree     0 (3)        +5 (8)       0 (1)     +1.6              6
-Global routing 0 (4)        -16 (8)      0         -27.5             -25
-============== ============ ============ ========= ================= ======
+============== ============ ====== ========= ================= ======
+Stage          Clock tree   Wires  Repair    Worst slack less  Margin
+                                             margin, against
+                                             sign-off
+============== ============ ====== ========= ================= ======
+Placement      +27.0        +4.3   +0.2      -18.2             40
+Clock tree     +0.9         +4.3   0         -17.0             20
+Global routing +0.8         -9.6   0         -18.8             0
+============== ============ ====== ========= ================= ======
 
 Placement times ideal clocks on estimated wires. The macros join the tree
 as sinks of their own, balanced with the flops, so the worst paths run from
 the tag registers into the macros' read addresses, and the tree costs the
-worst endpoints 28 ps on average, up to 136 ps on the two age-matrix
-clock-gate enables, whose gate sits early in the tree. With a margin of
-20 ps, set while the macros still joined the tree late, placement read
-18.7 ps over sign-off (run ``signoff-3``). The margin is 40 ps, and the
-stage then reads 5.9 ps under sign-off.
+worst endpoints 27 ps on average and up to 145 ps on single endpoints.
+Its repair always
+runs, and with a margin of 40 ps the stage read 91.1 ps, 18.2 ps under
+sign-off.
 
-The clock tree stage still estimates its wires from placement, which reads
-the worst paths 5 ps fast on average. The flow takes an output's required
-time from the early clock arrival at the register that the port delay
-refers to, with reconvergence credit, where sign-off takes the late
-arrival, so the ``dispatch_ready`` output reads 19 ps lower in the flow.
-Over the runs so far the stage read 4 to 33 ps under sign-off at a margin
-of 6 ps, and 4.4 ps under in the release run.
+The tree read 72.3 ps and global routing 50.5 ps. Both stages met their
+margins by far, so their repair did not run, and a margin under the
+stage's worst slack changes no cell: the layout with margins of 20 and
+0 ps was the same byte for byte as with 6 and -25 ps (run ``spares-1``).
+The tree stage still estimates its wires from placement, which reads the
+worst paths 4 ps fast on average. The wire estimate on global routes reads
+them 10 ps slow on average, more on the paths into the macros.
 
-The wire estimate on global routes reads the worst paths 16 ps slow on
-average and up to 51 ps on single paths, more on the paths into the macros.
-At -18 ps the stage read 59.8 ps under sign-off (run ``signoff-3``), so the
-margin is -25 ps, and the stage then reads 2.5 ps under sign-off.
-
-All three stages read near the optimistic end of their window, so a change
-of the RC fit, the floorplan or the RTL needs ``make stage_endpoints`` on
-the new routed layout, to check that each stage's worst slack still falls
-inside it.
+A change of the RC fit, the floorplan or the RTL needs ``make
+stage_endpoints`` on the new routed layout, to check that each stage's
+worst slack still falls inside its window.
 
 The flow's own extraction of the routed layout reads the worst paths 17 ps
 under sign-off's, so the flow's final report is pessimistic by about that

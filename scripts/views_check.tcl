@@ -870,17 +870,23 @@ proc toml_value { } {
   error "value $token"
 }
 
-# Collect the port budgets and clock periods, the locked file's first
+# Collect the port budgets and clock periods, the included files' first
+# The include key names one file or a list of them.
 proc read_limits { config } {
   set records [read_toml $config]
   if { ![dict exists [lindex $records 0 1] include] } {
     unreadable "$config includes no limits file"
   }
   set include [dict get [lindex $records 0 1] include]
+  foreach path $include {
+    if { ![file exists $path] } {
+      unreadable "$config includes $path, which is missing"
+    }
+  }
   set budgets {}
   set clocks {}
   set constants {}
-  foreach path [list $include $config] {
+  foreach path [concat $include [list $config]] {
     foreach record [read_toml $path] {
       lassign $record header fields
       if { $header == "timing.port" } {
@@ -894,9 +900,9 @@ proc read_limits { config } {
     }
   }
   if { [llength $budgets] == 0 || [llength $clocks] == 0 } {
-    unreadable "no port budgets or clocks in $include and $config"
+    unreadable "no port budgets or clocks in [join $include {, }] and $config"
   }
-  return [list $budgets $clocks $constants $include]
+  return [list $budgets $clocks $constants [join $include {, }]]
 }
 
 # Find the first budget of a port for a key in a mode

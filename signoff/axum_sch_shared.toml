@@ -69,8 +69,7 @@ reason = "each reset is synchronized for assertion and release in its own domain
 # The run stands here because design.json holds the twelve runs allowed, and so it stays out of the gate-level runs.
 [[extra_bench]]
 top = "axum_sch_tb"
-files = ["$source/model/axum_sch_model.sv", "$source/tb/axum_sch_scoreboard.sv", "$source/tb/axum_sch_tb.sv",
-  "$source/sim/fakeregfile_32x46.sv"]
+files = ["$source/model/axum_sch_model.sv", "$source/tb/axum_sch_scoreboard.sv", "$source/tb/axum_sch_tb.sv", "$source/sim/fakeregfile_32x46.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=long_count"]
 

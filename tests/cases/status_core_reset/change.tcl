@@ -97,29 +97,6 @@ proc distance { first second } {
   return [expr { hypot($x1 - $x0, $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# Take what a stage procedure returns, by name or as an object
-proc as_inst { value } {
-  if { [string match "_*_p_odb__dbInst" $value] } {
-    return $value
-  }
-  set inst [[ord::get_db_block] findInst $value]
-  if { $inst == "NULL" } {
-    utl::error FLW 973 "Spare $value not found."
-  }
-  return $inst
-}
-
-proc as_net { value } {
-  if { [string match "_*_p_odb__dbNet" $value] } {
-    return $value
-  }
-  set net [[ord::get_db_block] findNet $value]
-  if { $net == "NULL" } {
-    utl::error FLW 974 "Net $value not found."
-  }
-  return $net
-}
-
 # Find the next-state gates of MISS_HOLD_ENABLE
 # The flop's D gate holds QN while the enable is low, and its B input comes
 # from the gate that ORs the register reset with write data bit 0.
@@ -155,8 +132,8 @@ puts "change: MISS_HOLD_ENABLE value gate [plain_name $value_gate], reset net [p
 
 # Reset MISS_HOLD_ENABLE to 0
 # The NOR of the reset and the inverted write data replaces both OR inputs.
-set enable_nor [as_inst [eco_spare nor [$value_gate getName]]]
-set enable_value [as_net [eco_new_net eco_miss_hold_value]]
+set enable_nor [eco_spare nor [$value_gate getName]]
+set enable_value [eco_new_net eco_miss_hold_value]
 eco_connect [$enable_nor getName] A [$reset_net getName]
 eco_connect [$enable_nor getName] B [$data_low getName]
 eco_connect [$enable_nor getName] Y [$enable_value getName]
@@ -233,7 +210,7 @@ if { [llength $core_reset] != 1 } {
 puts "change: core reset net [plain_name $core_reset]"
 
 # Take the free spare flop on the register clock nearest the read gate
-set status_flop [as_inst [eco_spare ff [$read_gate getName] [$data_flop getName]]]
+set status_flop [eco_spare ff [$read_gate getName] [$data_flop getName]]
 puts [format "change: %s on the register clock, %.1f um from the read gate" [$status_flop getName] \
   [distance $status_flop $read_gate]]
 
@@ -243,19 +220,19 @@ eco_connect [$status_flop getName] D [$core_reset getName]
 # Invert QN, which keeps feeding the scan chain
 set status_low [[$status_flop findITerm QN] getNet]
 if { $status_low == "NULL" } {
-  set status_low [as_net [eco_new_net eco_core_in_reset_n]]
+  set status_low [eco_new_net eco_core_in_reset_n]
   eco_connect [$status_flop getName] QN [$status_low getName]
 }
-set status_inverter [as_inst [eco_spare inv [$read_gate getName]]]
-set status_bit [as_net [eco_new_net eco_core_in_reset]]
+set status_inverter [eco_spare inv [$read_gate getName]]
+set status_bit [eco_new_net eco_core_in_reset]
 eco_connect [$status_inverter getName] A [$status_low getName]
 eco_connect [$status_inverter getName] Y [$status_bit getName]
 
 # OR the status term into bit 18
 # The AO22 takes over the scratch pair, and the read gate's pair then reads
 # its output on both pins.
-set status_or [as_inst [eco_spare ao22 [$read_gate getName]]]
-set read_term [as_net [eco_new_net eco_status_bit18]]
+set status_or [eco_spare ao22 [$read_gate getName]]
+set read_term [eco_new_net eco_status_bit18]
 eco_connect [$status_or getName] A1 [$scratch_select getName]
 eco_connect [$status_or getName] A2 [$scratch_true getName]
 eco_connect [$status_or getName] B1 [$select getName]
