@@ -1,7 +1,7 @@
 Plan review
 ===========
 
-The plan was reviewed three times against the requirements by working concrete
+The plan was reviewed four times against the requirements by working concrete
 cases through it. The table keeps each finding that held, its severity, the
 fix now in the design, and the test or run that covers it. Test names are
 runs of the testbench, its assertions, the project's own checks, or flow
@@ -202,3 +202,69 @@ the outline through that plan.
      - The run records give the change and its reason. The die is 8,820 um2 and the RTL is unchanged.
      - run record ``outline``, sign-off goal ``die_area_um2``
 
+Fourth review: spare cells and metal-only ECO
+---------------------------------------------
+
+Release 1.1 adds spare cells and a metal-only ECO stage to the released
+outline and RTL. The review worked cases through the plan against the
+released layout and the kit's cell widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R31
+     - serious
+     - The floorplan sizes the core from a netlist without spares, so the released core comes back unchanged and the spares lift utilization to about 46.7%. A widening by an odd number of sites rounds the die to 2,131 sites.
+     - The sizing adds the planned spare area, the core is a whole number of site pairs wide (22 sites wider), and utilization is measured on the placed database with the spares.
+     - placed-design check ``utilization`` (46.21% on the placed database) and ``die_shape`` (115.020 by 76.680 um), runs ``spares-1`` and ``release-1.1``
+   * - R32
+     - serious
+     - A fix that touches every entry needs 64 flops or gates, more than the pool holds, and a larger pool does not fit the outline.
+     - The pool serves the single-copy control logic, and a per-entry fix needs new base layers.
+     - specification, Spare cells; integration notes, Spare cells and metal-only changes
+   * - R33
+     - serious
+     - A spare flop on ``clk`` alone cannot stand in for a gated register or a register-domain one, since the scan flops drive QN only.
+     - Each group holds a third inverter, and the two groups along the north register band clock their flop from ``reg_clk``.
+     - proof case ``status_core_reset`` (spare flop on ``reg_clk``, run ``metal-eco``), which gives the cost of a gated bit
+   * - R34
+     - serious
+     - Groups in the macro channels would sit in the most crowded gcells, and some grid points fell in halos or on macros.
+     - No group stands in a channel or within 2 um of a macro's west face.
+     - placed-design check ``spares``; global routing without overflow and its tightest area, run ``spares-1``
+   * - R35
+     - serious
+     - Incremental detailed routing moves neighbouring nets and clock trunks, and the database refuses connection changes on a dont_touch instance.
+     - The change script clears dont_touch on each spare and tie net it uses, every other net is held as special wires in a session from the DEF, and the new routes are spliced back.
+     - ``make metal_eco`` and sign-off ``frozen`` on the proof case (``nets_rerouted`` 12), skew and hold before and after, run ``metal-eco``
+   * - R36
+     - minor
+     - The smallest drives of NOR2, AO22 and XOR2 are on the don't-use list.
+     - The spares are explicit instances, and the group uses NOR2xp67, AO22x2 and XOR2x2.
+     - placed-design check ``spares`` (15 cells a group, as the settings list them)
+   * - R37
+     - minor
+     - Hold on a new path into the macros needs a delay cell, which an ECO may not add.
+     - One HB1xp67 in each group.
+     - placed-design check ``spares``
+   * - R38
+     - minor
+     - Without a tie-high, an XOR2 cannot serve as an inverter.
+     - One TIEHI in each group.
+     - placed-design check ``spares``
+   * - R39
+     - minor
+     - Global routing read 2.5 ps from the optimistic end of the stage-slack window on release 1.0, and the spares change the layout.
+     - The margins were derived again on the layout with spares: 40, 20 and 0 ps put each stage 17 to 19 ps under sign-off.
+     - ``make stage_slack_check``, runs ``spares-1`` and ``release-1.1``
+   * - R40
+     - minor
+     - Spare flops created after the chains are stitched stay out of them, with scan in and scan enable open.
+     - The groups are created in the hook after global placement, before stitching.
+     - placed-design check ``chains`` (4,241 of 4,241 flops), ``make scan_check``, views check ``scan_chains``

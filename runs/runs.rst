@@ -19,6 +19,9 @@ Run                Commit  Stage     ENTRIES WNS   TNS    Hold WNS Overflow DRC 
 `outline`_         7d10cd5 sign-off  64      91.8  0.0    13.4     0        834 3,273
 `signoff-3`_       see run sign-off  64      41.6  0.0    12.3     0        0   3,286
 `release-1.0`_     3183038 sign-off  64      70.7  0.0    10.7     0        0   3,326
+`spares-1`_        0c377d3 sign-off  64      69.3  0.0    12.6     0        0   3,333
+`release-1.1`_     25bc7c9 sign-off  64      69.3  0.0    12.6     0        0   3,333
+`metal-eco`_       25bc7c9 sign-off  64      70.1  0.0    12.0     \-       0   3,333
 ================== ======= ========= ======= ===== ====== ======== ======== === ==========
 
 Two further routed runs tried stage margins fitted to more than one run
@@ -44,6 +47,11 @@ then read 23.4, 29.2 and 29.6 ps under sign-off's +190.0 ps.
 The ECO stage on the routed database, which found nothing to repair, and
 its case on a damaged copy are in `eco-stage`_.
 
+Run ``spares-1`` added the spare groups and set the tree and global-route
+margins anew (`spares-1`_). Run ``metal-eco`` is the proof case of the
+metal-only stage, made inside ``release-1.1``. Its area includes the
+spares, which it rewires without adding a cell.
+
 The RTL is frozen at commit a1b453d (`RTL freeze`_).
 
 .. _RTL freeze: rtl_freeze.rst
@@ -60,3 +68,6 @@ The RTL is frozen at commit a1b453d (`RTL freeze`_).
 .. _outline: outline.rst
 .. _signoff-3: signoff_3.rst
 .. _release-1.0: release_1_0.rst
+.. _spares-1: spares_1.rst
+.. _release-1.1: release_1_1.rst
+.. _metal-eco: metal_eco_status_core_reset.rst

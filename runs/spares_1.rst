@@ -69,20 +69,20 @@ Sign-off
   stage_slack_check: 5_1_grt  global routes         50.5    -25.0         75.5         +6.2
   FAIL stage_slack_check: 5_1_grt is 6.2 ps more optimistic than sign-off
 
-================================ ============== ==============
-Figure                           ``release-1.0`` This run
-================================ ============== ==============
-Setup, func, SS                  +70.7 ps       +69.3 ps
-Setup, func, FF                  +279.6 ps      +271.2 ps
-Hold, worst (FF)                 +10.7 ps       +12.6 ps
-Clock skew                       17.3 ps        14.9 ps
-Port-register skew               8.4 ps         7.2 ps
-Static drop                      2.31%          2.31%
-Power, workload window           63.2 mW        63.1 mW
-SLVT share of instances          1.31%          0.81%
-Placed cells                     25,269         25,336
-Long nets within 15%             79.6%          82.5%
-================================ ============== ==============
+================================ ================ ==============
+Figure                           ``release-1.0``  This run
+================================ ================ ==============
+Setup, func, SS                  +70.7 ps         +69.3 ps
+Setup, func, FF                  +279.6 ps        +271.2 ps
+Hold, worst (FF)                 +10.7 ps         +12.6 ps
+Clock skew                       17.3 ps          14.9 ps
+Port-register skew               8.4 ps           7.2 ps
+Static drop                      2.31%            2.31%
+Power, workload window           63.2 mW          63.1 mW
+SLVT share of instances          1.31%            0.81%
+Placed cells                     25,269           25,336
+Long nets within 15%             79.6%            82.5%
+================================ ================ ==============
 
 Every other check of the project's own passed, among them the reset and
 scan checks with the spare flops in the chains and the views check, whose

@@ -149,3 +149,15 @@ reference session 0.65 ps from sign-off, and::
 All three stages read 2.5 to 5.9 ps under sign-off, inside the 0 to 40 ps
 window but near its optimistic end, so a change of the floorplan, the RC
 fit or the RTL needs ``make stage_endpoints`` again.
+
+Margins on the layout with spares
+---------------------------------
+
+The spare groups changed the layout, and on it global routing read 6.2 ps
+over sign-off with the margins above (run ``spares-1``). Neither the tree
+nor global routing needed repair there, so their margins were set to 20
+and 0 ps, each aiming at 20 ps under sign-off, and the rebuilt layout was
+the same byte for byte. Placement, the tree and global routing then read
+18.2, 17.0 and 18.8 ps under sign-off's +69.3 ps (runs ``spares-1`` and
+``release-1.1``). The specification derives the margins under Stage
+margins.
