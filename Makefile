@@ -104,7 +104,7 @@ test:
 # Whole sign-off of the routed layout, then the project's own checks
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS = check_placed checks check_cases wire_cap_check stage_slack_check clock_report clock_report_case \
-  eco_case views_check views_check_case metal_eco_case metal_eco_signoff
+  eco_case views_check views_check_case metal_eco_case metal_eco_views_check metal_eco_signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 

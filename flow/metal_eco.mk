@@ -117,3 +117,10 @@ metal_eco_image: $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png
 $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png: $(METAL_ECO_FINAL) $(FLOW_ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py --def $(METAL_ECO_RESULTS)/6_final.def --image $@ \
 	  --lef $(IMAGE_LEFS) --diff $(FLOW_RESULTS)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
+
+# The variant's views checked against one another and against its layout
+.PHONY: metal_eco_views_check
+
+metal_eco_views_check: metal_eco
+	$(MAKE) --no-print-directory views_check VIEW_DIR=$(METAL_ECO_VIEWS) \
+	  VIEWS_LAYOUT=$(METAL_ECO_RESULTS)/6_final.def VIEWS_CHECK_DIR=$(CHECK_DIR)/views_$(METAL_ECO_VARIANT)
