@@ -287,3 +287,11 @@ endef
 
 $(VIEW_FILES) &: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	$(call write_views,base,$(VIEW_DIR))
+
+# Route-guide density in front of each macro's west face
+# The macro's size and the track pitches are the kit's LEF figures, in dbu.
+.PHONY: guide_density
+
+guide_density: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/scripts/guide_density.py
+	python3 $(FLOW_ROOT)/scripts/guide_density.py --guides $(FLOW_RESULTS)/route.guide --def $< \
+	  --macro-size 6080 16800 --gcell 570 --pitch M2=39 M3=36 M4=48 M5=48 M6=64 M7=64

@@ -52,9 +52,34 @@ against 0.5%::
   spares-1     Tightest area (85.5, 63.8) (87.8, 66.1) um: 109% of what detailed routing can fill; 0.4% of the die is above 100%.
   Total          1228064        282042           22.97%             0 /  0 /  0
 
-No group lies within 2 um of a macro's west face, so the spares add nothing
-to those gcells. Only the router's tightest area and its totals were read,
-not a gcell-by-gcell map of every pin face.
+``make guide_density`` reads the global routes' guides in the three gcells
+(1.71 um) in front of each macro's west face, where its pins are, and
+counts on each layer the nets whose guide covers a gcell, over the layer's
+tracks in a gcell. Guides reach over neighbouring gcells and layers, so the
+figure is a relative measure of demand, not the router's use of its
+capacity. Means and worst gcells on M4, the pins' layer, and on M3 and M5:
+
+============================ =========== =========== ===========
+Place                        M3          M4          M5
+============================ =========== =========== ===========
+Every used gcell             0.66, 2.34  0.55, 2.19  0.31, 1.60
+North row, macro 1 from west 0.44, 1.20  0.51, 1.18  0.35, 0.93
+North row, macro 2           0.37, 1.14  0.56, 1.52  0.28, 0.76
+North row, macro 3           0.34, 1.20  0.46, 1.18  0.20, 0.59
+North row, macro 4           0.19, 1.01  0.48, 1.09  0.07, 0.34
+South row, macro 1           0.34, 1.01  0.42, 1.35  0.29, 0.93
+South row, macro 2           0.27, 1.07  0.49, 1.01  0.20, 0.67
+South row, macro 3           0.25, 1.39  0.41, 1.01  0.13, 0.59
+South row, macro 4           0.20, 1.07  0.49, 1.35  0.08, 0.34
+============================ =========== =========== ===========
+
+On release 1.0's guides the same faces read 0.38 to 0.56 on average on M4,
+and the worst gcell there was 1.60, in front of the first north macro. With
+the spares the M4 means are 0.41 to 0.56 and the worst gcell is 1.52, in
+front of the second north macro, where the router also finds its tightest
+area. The faces' means stay under the die's average on every layer but M4
+in front of the second north macro (0.56 against 0.55). No group lies
+within 2 um of a west face, so the spares add no cell to those gcells.
 
 Sign-off
 --------
