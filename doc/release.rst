@@ -10,9 +10,11 @@ Release 1.1
 Release 1.1 adds spare cells and a metal-only ECO stage to release 1.0, on
 the same RTL and the same die of 115.02 by 76.68 um, so that a functional
 fix after tape-out needs new metal and via masks alone. The release run
-``release-1.1`` built it from a clean checkout of commit 25bc7c9 with ``make
-signoff THREADS=8 SIGNOFF_FLAGS=--record``. The commits after it add only
-documents and that run's records.
+``release-1.1`` built it from a clean checkout of commit 858120c with ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record``. The commits after it add
+documents, that run's records and ``make guide_density``, a report of the
+global routes' demand in front of the macros, which changes no build
+product.
 
 The design is not signed off. The sign-off command passes every check on
 the block and on the proof case of the metal-only stage, and every check of
@@ -62,7 +64,7 @@ Wire capacitance, total           +0.36%
 Long nets within 15%              82.5% (limit 90%)
 Proof case, sign-off              SIGNOFF PASS, frozen base layers, 12 nets
                                   rerouted
-Release run time                  21.7 minutes with eight threads
+Release run time                  23.5 minutes with eight threads
 ================================= ==========================================
 
 What is open in release 1.1

@@ -279,8 +279,10 @@ The layout holds 29 groups of spare cells for functional fixes made with
 metal and vias alone. They stand on a grid of 7 by 5 points at a pitch of
 16.09 by 14.90 um over the rows west of the macros and in the band between
 the two macro rows. The six points on the macro rows and their channels are
-left out, and no group lies within 2 um of a macro's west face, because the
-pin faces are the most crowded gcells of the block. Cells in a channel are
+left out, which leaves 29 groups where the plan counted on about 30, and no
+group lies within 2 um of a macro's west face, because the pin faces are
+the most crowded gcells of the block. A pitch of 15 um would give 34 groups
+and a core 26 sites wider, near the 28 that the die allows. Cells in a channel are
 served from the groups at the channel mouths, over the macros on M5 to M7.
 
 ================= ===== ========== ==============================================
@@ -394,9 +396,8 @@ Placement times ideal clocks on estimated wires. The macros join the tree
 as sinks of their own, balanced with the flops, so the worst paths run from
 the tag registers into the macros' read addresses, and the tree costs the
 worst endpoints 27 ps on average and up to 145 ps on single endpoints.
-Its repair always
-runs, and with a margin of 40 ps the stage read 91.1 ps, 18.2 ps under
-sign-off.
+Its repair always runs, and with a margin of 40 ps the stage read 91.1 ps,
+18.2 ps under sign-off.
 
 The tree read 72.3 ps and global routing 50.5 ps. Both stages met their
 margins by far, so their repair did not run, and a margin under the
@@ -410,6 +411,6 @@ A change of the RC fit, the floorplan or the RTL needs ``make
 stage_endpoints`` on the new routed layout, to check that each stage's
 worst slack still falls inside its window.
 
-The flow's own extraction of the routed layout reads the worst paths 17 ps
-under sign-off's, so the flow's final report is pessimistic by about that
-much.
+The flow's own extraction of the routed layout reads the worst paths about
+15 ps under sign-off's (21.6 ps at the worst endpoint, run ``spares-1``), so
+the flow's final report is pessimistic by about that much.

@@ -2,7 +2,7 @@ Metal-only change: core reset in STATUS
 =======================================
 
 Run ``metal-eco`` is the proof of the metal-only stage,
-made by ``make signoff`` in run ``release-1.1`` (commit 25bc7c9) on the
+made by ``make signoff`` in run ``release-1.1`` (commit 858120c) on the
 released layout with spares. The release keeps the released RTL, and the
 change lives in tests/cases/status_core_reset.
 
@@ -104,18 +104,20 @@ The stage's own timing, one corner a session on the flow's extraction,
 read the same setup and hold at SS (47.7 and 30.9 ps), setup at FF 1.5 ps
 lower (267.9 to 266.4 ps) and the same skew on both clocks.
 
-The stage took 1.4 minutes with eight threads (synthesis of the changed
+The stage took 1.2 minutes with eight threads (synthesis of the changed
 RTL, the edit, the routing session, the check session, the final steps,
-the views and the report), and the variant's sign-off 7.6 minutes. Both run
-in ``make signoff``, which then took 21.7 minutes.
+the views and the report), the views check of the variant 2.6 minutes and
+the variant's sign-off 8.2 minutes. All three run in ``make signoff``,
+which then took 23.5 minutes.
 
 The picture shows the metal that the change adds or removes (yellow) over
 the placed cells, with the spare groups in red (``make metal_eco_image``).
 
 .. image:: metal_eco_status_core_reset.png
 
-Not checked: the variant's hand-off views were written but not put through
-the views check, and the reset and scan checks of the project were not run
-on the variant. In scan mode the new flop's D differs from the changed RTL,
+The variant's hand-off views passed the views check, with the scan shift
+through its netlist and chain file (``make metal_eco_views_check``). Not
+checked: the project's four-state reset check was not run on the variant.
+In scan mode the new flop's D differs from the changed RTL,
 because the core reset there is ORed with ``scan_mode``. Equivalence holds
 scan mode off.

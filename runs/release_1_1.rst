@@ -1,14 +1,21 @@
 Release run of 1.1
 ==================
 
-A fresh clone of commit 25bc7c9 with an empty build folder and an empty
+A fresh clone of commit 858120c with an empty build folder and an empty
 home folder ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``:
 synthesis, floorplan, placement with the spare groups, clock tree, global
 and detailed routing, the ECO stage, fill, GDS and the hand-off views, the
 whole sign-off run, every check of the project's own, then the metal-only
-stage on the proof case, its guard's case and the whole sign-off run of the
-variant. It took 21.7 minutes, of which the metal-only stage took 1.4 and
-the variant's sign-off 7.6.
+stage on the proof case, its guard's case, the views check of the variant
+and the whole sign-off run of the variant. It took 23.5 minutes, of which
+the metal-only stage took 1.2, the variant's views check 2.6 and its
+sign-off 8.2.
+
+A run on commit 25bc7c9 before it gave the same layouts byte for byte and
+the same figures, and the same verdicts, but it did not check the variant's
+views. A run on commit 476d0f2 before that failed the views check of the
+released views, because the check read the sign-off configuration's new
+list of included files as one missing file name (fixed in 25bc7c9).
 
 ::
 
@@ -27,13 +34,15 @@ the variant's sign-off 7.6.
   PASS views_check
   FAIL metal_eco_guard: the edit changes the base layers, instances 1 added: eco_bad_buffer (BUFx2_ASAP7_75t_R); 1 resized: _14573_ (INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L)
   PASS metal_eco_case
+  PASS views_check
   PASS  frozen       4 of 4 items passed
   SIGNOFF PASS axum_sch-status_core_reset: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every other check of the project's own passed: the placed-design check on
 the floorplan and the placed database with its spares check, the reset,
 scan and SLVT checks and their broken inputs, the clock report and its
-case, the ECO stage's case and the views check and its case. The ECO stage
+case, the ECO stage's case, the views check and its case, and the views
+check and scan shift of the variant's views. The ECO stage
 found nothing to repair. The records of both sign-off runs were written to
 runs/signoff.csv. The layout is the same byte for byte as that of run
 ``spares-1`` with the margins of this commit, and every figure below
@@ -58,7 +67,7 @@ Spare cells                      none             435 in 29 groups
 Stage slack less margin          2.5 to 5.9 ps    17.0 to 18.8 ps
                                  under            under
 Long nets within 15%             79.6%            82.5%
-Run time                         12.4 min         21.7 min
+Run time                         12.4 min         23.5 min
 ================================ ================ ==============
 
 The drop is the same to the tenth of a millivolt (16.2 mV). The cause was

@@ -20,8 +20,8 @@ Run                Commit  Stage     ENTRIES WNS   TNS    Hold WNS Overflow DRC 
 `signoff-3`_       see run sign-off  64      41.6  0.0    12.3     0        0   3,286
 `release-1.0`_     3183038 sign-off  64      70.7  0.0    10.7     0        0   3,326
 `spares-1`_        0c377d3 sign-off  64      69.3  0.0    12.6     0        0   3,333
-`release-1.1`_     25bc7c9 sign-off  64      69.3  0.0    12.6     0        0   3,333
-`metal-eco`_       25bc7c9 sign-off  64      70.1  0.0    12.0     \-       0   3,333
+`release-1.1`_     858120c sign-off  64      69.3  0.0    12.6     0        0   3,333
+`metal-eco`_       858120c sign-off  64      70.1  0.0    12.0     \-       0   3,333
 ================== ======= ========= ======= ===== ====== ======== ======== === ==========
 
 Two further routed runs tried stage margins fitted to more than one run
