@@ -18,14 +18,14 @@ define synthesize
 	@mkdir -p $(1)
 	@echo "synth: $(SYNTH) into $(1)"
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) \
-	    RTL_FILES="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" \
+	    RTL_FILES="$(2)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_VT="$(SYNTH_VT)" \
 	    SYNTH_THREADS=$(SYNTH_THREADS) SIGNOFF_HOME=$(SIGNOFF_HOME) ENTRIES=$(ENTRIES) \
 	    $(SYNTH) tools/synth.tcl 2>&1 | tee $(1)/synth.log
 	grep -h -E '^Note: \[FLOW-04[0-6]\]' $(1)/synth.log >> $(1)/report.txt
-	cp $(FUNC_SDC) $(1)/axum_sch.sdc
+	cp $(SYNTH_SDC) $(1)/axum_sch.sdc
 endef
 
-SYNTH_INPUTS = $(FUNC_SDC) tools/synth.tcl $(TECH_FILES) flow/rc_fit.tcl
+SYNTH_INPUTS = $(SYNTH_SDC) tools/synth.tcl $(TECH_FILES) flow/rc_fit.tcl
 
 $(SYNTH_DIR)/axum_sch.v: $(RTL_FILES) $(SYNTH_INPUTS)
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
