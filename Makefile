@@ -11,14 +11,34 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 
 RTL_FILES := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[^"]*')
+
+# Speed grade
+# The 800 MHz grade is the released layout. The 937.5 MHz grade is a second
+# layout of the same netlist in the same die, with its own constraints and
+# sign-off level. Both grades share the shift constraints.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+LEVEL := axum_sch
+GRADE_SUFFIX :=
 FUNC_SDC := constraints/axum_sch_func.sdc
+GRADE_DESIGN :=
+else ifeq ($(GRADE),937)
+LEVEL := axum_sch_937
+GRADE_SUFFIX := _937
+FUNC_SDC := constraints/axum_sch_937_func.sdc
+GRADE_DESIGN := build/grade_937/design.json
+else
+$(error GRADE must be 800 or 937)
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SYNTH_SDC := constraints/axum_sch_func.sdc
 SHIFT_SDC := constraints/axum_sch_shift.sdc
 
 BUILD := build
 TECH_DIR := $(BUILD)/tech
 SYNTH_DIR ?= $(BUILD)/synth
-EQ_DIR ?= $(BUILD)/eq
-EARLY_DIR ?= $(BUILD)/early_synth
+EQ_DIR ?= $(BUILD)/eq$(GRADE_SUFFIX)
+EARLY_DIR ?= $(BUILD)/early_synth$(GRADE_SUFFIX)
 
 # ENTRIES overrides the RTL's parameter in synthesis only, for a trial count
 ENTRIES ?=
@@ -71,48 +91,108 @@ tech_check_case:
 
 synth: $(SYNTH_DIR)/axum_sch.v
 
+# Design description of the 937.5 MHz grade
+# It is the 800 MHz grade's, with the grade's clock for the testbench and
+# the grade's layout settings and constraints.
+build/grade_937/design.json: design.json
+	mkdir -p $(@D)
+	sed -e 's#"period_ns": 1.25, "target_ns": 1.25#"period_ns": 1.0667, "target_ns": 1.0667#' \
+	  -e 's#"flow/config.mk"#"flow/config_937.mk"#' \
+	  -e 's#"constraints/axum_sch_func.sdc"#"constraints/axum_sch_937_func.sdc"#' $< > $@
+	grep -q '"period_ns": 1.0667' $@ && grep -q config_937 $@ && grep -q axum_sch_937_func $@
+
 # Constraints checked against the synthesized netlist
-early: $(SYNTH_DIR)/axum_sch.v $(FUNC_SDC) $(SHIFT_SDC)
-	signoff run signoff/axum_sch.toml --early $(SYNTH_DIR)/axum_sch.v --out $(EARLY_DIR)
+early: $(SYNTH_DIR)/axum_sch.v $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/axum_sch.v --out $(EARLY_DIR)
 
 # Function checks on the RTL and the testbench
+# The 937.5 MHz grade has the same RTL, so it repeats only the bench at its clock.
+ifeq ($(GRADE),937)
+FUNCTION_CHECKS ?= lock,design,bench
+else
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+endif
 
-function:
-	signoff run signoff/axum_sch.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function
+function: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function$(GRADE_SUFFIX)
 
 # Constraints and taps checked on the placed design
-early_placed: $(FLOW_RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC)
-	signoff run signoff/axum_sch.toml --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/early_placed
+early_placed: $(FLOW_RESULTS)/3_place.def $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/early_placed$(GRADE_SUFFIX)
 
 # Continuous integration, each step reported on its own line
-TEST_STEPS = function tech_check tech_check_case place check_placed check_placed_case early_placed equivalence checks check_cases
+# A step is GRADE:TARGET. The 937.5 MHz grade shares the RTL, the bench and the
+# netlist, so it repeats the lock, the bench at its own clock, placement and the
+# checks on the placed design.
+TEST_STEPS = 800:function 800:tech_check 800:tech_check_case 800:place 800:check_placed 800:check_placed_case \
+  800:early_placed 800:equivalence 800:checks 800:check_cases \
+  937:function 937:place 937:check_placed 937:early_placed 937:equivalence 937:checks
 
 test:
 	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  echo "test: make $$step"; \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
-	    passed=$$((passed + 1)); echo "test: $$step passed"; \
+	for entry in $(TEST_STEPS); do \
+	  grade=$${entry%%:*}; step=$${entry#*:}; \
+	  echo "test: make $$step GRADE=$$grade"; \
+	  if $(MAKE) --no-print-directory $$step GRADE=$$grade THREADS=$(THREADS); then \
+	    passed=$$((passed + 1)); echo "test: $$step of grade $$grade passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "test: $$step failed"; \
+	    failed=$$((failed + 1)); echo "test: $$step of grade $$grade failed"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the routed layout, then the project's own checks
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS = check_placed checks check_cases wire_cap_check stage_slack_check clock_report clock_report_case \
-  eco_case views_check views_check_case metal_eco_case metal_eco_views_check metal_eco_signoff
+# Whole sign-off of both grades' routed layouts, then the project's own checks
+# Every step runs, and the target fails if any of them failed. The metal-only
+# variant is made on the 800 MHz grade, whose masks it changes.
+SIGNOFF_STEPS_800 = release_def_check release_def_check_case check_placed checks check_cases wire_cap_check \
+  stage_slack_check clock_report clock_report_case eco_case views_check views_check_case \
+  metal_eco_case metal_eco_views_check metal_eco_signoff metal_eco_reset_check
+SIGNOFF_STEPS_937 = check_placed checks wire_cap_check stage_slack_check clock_report views_check \
+  lef_match lef_match_case
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+.PHONY: grade_signoff
+
+signoff:
 	@status=0; \
-	signoff run signoff/axum_sch.toml $(SIGNOFF_FLAGS) || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    || { echo "signoff: $$step failed"; status=1; }; \
+	for grade in 800 937; do \
+	  $(MAKE) --no-print-directory grade_signoff GRADE=$$grade THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
+
+grade_signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for step in $(SIGNOFF_STEPS_$(GRADE)); do \
+	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    || { echo "signoff: $$step of grade $(GRADE) failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The 800 MHz grade's final DEF must stay the release 1.1 layout byte for byte
+RELEASE_DEF ?= $(BASE_RESULTS)/6_final.def
+RELEASE_DEF_RECORD = flow/release_1_1_def.sha256
+
+.PHONY: release_def_check release_def_check_case
+
+release_def_check:
+	@echo "release_def_check: $(RELEASE_DEF) against $(RELEASE_DEF_RECORD)"
+	@test -s $(RELEASE_DEF) || { echo "FAIL release_def_check: $(RELEASE_DEF) is missing or empty"; exit 1; }
+	@recorded=$$(cut -d' ' -f1 $(RELEASE_DEF_RECORD)); built=$$(sha256sum < $(RELEASE_DEF) | cut -d' ' -f1); \
+	if [ -n "$$recorded" ] && [ "$$recorded" = "$$built" ]; then \
+	  echo "PASS release_def_check: sha256 $$built"; \
+	else \
+	  echo "FAIL release_def_check: sha256 $$built, release 1.1 has $$recorded"; exit 1; \
+	fi
+
+# The check must fail on another layout, here the 937.5 MHz grade's
+release_def_check_case:
+	@if $(MAKE) --no-print-directory release_def_check \
+	    RELEASE_DEF=$(call flow_folder,results,grade_937)/6_final.def > $(BUILD)/release_def_check_case.log 2>&1; then \
+	  echo "FAIL release_def_check_case: the check passed another layout"; exit 1; \
+	fi
+	@grep -q '^FAIL release_def_check: sha256' $(BUILD)/release_def_check_case.log \
+	  || { echo "FAIL release_def_check_case: the check failed for another reason"; cat $(BUILD)/release_def_check_case.log; exit 1; }
+	@echo "PASS release_def_check_case"

@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks$(GRADE_SUFFIX)
 CASE_DIR = $(CHECK_DIR)/cases
 CHECK_TIMEOUT ?= 600
 
@@ -134,7 +134,7 @@ endef
 $(foreach kind,handoff project,$(foreach timer,$(VIEWS_TIMERS),$(eval $(call views_timing_rule,$(kind),$(timer)))))
 
 VIEWS_CHECK = tclsh scripts/views_check.tcl -views $(VIEWS_INPUT) -def $(VIEWS_LAYOUT) \
-  -config signoff/axum_sch.toml -timing $(VIEWS_CHECK_DIR) -modes "$(VIEW_MODES)" \
+  -config $(SIGNOFF_CONFIG) -timing $(VIEWS_CHECK_DIR) -modes "$(VIEW_MODES)" \
   -corners "$(VIEW_CORNERS)" -tolerance_ps $(VIEWS_TOLERANCE_PS)
 
 .PHONY: views_check views_check_case

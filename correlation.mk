@@ -3,7 +3,7 @@
 include tools/correlation_tools.mk
 
 # Runs compared, and where the comparison goes
-CORR_DIR      ?= $(BUILD)/corr
+CORR_DIR      ?= $(BUILD)/corr$(GRADE_SUFFIX)
 CORR_RESULTS  ?= $(FLOW_RESULTS)
 CORR_SIGNOFF  ?= $(CORR_DIR)/signoff
 CORR_LAYER_RC ?= $(FLOW_LAYER_RC)
@@ -34,7 +34,7 @@ corr_run = $(ORFS) run WORK_HOME=$(abspath $(CORR_WORK))/flow \
 # the figures, so only a missing report stops here.
 $(CORR_REPORT) $(CORR_SPEF) &: $(CORR_LAYOUT)
 	@echo "corr: sign-off extraction and slack into $(CORR_SIGNOFF)"
-	signoff run signoff/axum_sch.toml --only parasitics,slack -j $(CORR_THREADS) --out $(CORR_SIGNOFF) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -j $(CORR_THREADS) --out $(CORR_SIGNOFF) \
 	  || echo "corr: sign-off ended with status $$?, its figures are read all the same"
 	test -f $(CORR_REPORT) && test -f $(CORR_SPEF)
 
@@ -75,7 +75,7 @@ $(CORR_WORK)/stages/%_timing.rpt: $(CORR_RESULTS)/%.odb $(CORR_LAYER_RC) flow/re
 	cat $@
 
 stage_slack_check: $(CORR_STAGE_REPORTS) $(CORR_REPORT)
-	tclsh scripts/stage_slack_check.tcl -reports "$(CORR_STAGE_REPORTS)" -config flow/config.mk \
+	tclsh scripts/stage_slack_check.tcl -reports "$(CORR_STAGE_REPORTS)" -config $(FLOW_CONFIG) \
 	  -report $(CORR_REPORT) -layout $(CORR_LAYOUT) -mode func -corner SS \
 	  -pessimism_ps $(STAGE_PESSIMISM_PS) | tee $(CORR_WORK)/stage_slack_check.log
 
@@ -117,7 +117,7 @@ stage_endpoints: $(CORR_REPORT) $(ENDPOINT_SPEF) $(ENDPOINT_DATABASES) $(CORR_LA
 	  echo "stage_endpoints: $$stage with $$wires wires and $$clocks clocks"; \
 	  $(call endpoint_run,$$name,$$stage,$$wires,$$clocks,ENDPOINT_LIST=$(abspath $(ENDPOINT_DIR))/signoff.tsv); \
 	done
-	tclsh scripts/stage_endpoints_table.tcl -dir $(ENDPOINT_DIR) -config flow/config.mk \
+	tclsh scripts/stage_endpoints_table.tcl -dir $(ENDPOINT_DIR) -config $(FLOW_CONFIG) \
 	  -report $(CORR_REPORT) -layout $(CORR_LAYOUT) -mode func -corner SS \
 	  -tolerance_ps $(ENDPOINT_TOLERANCE_PS) -table $(ENDPOINT_DIR)/stage_endpoints.tsv \
 	  | tee $(ENDPOINT_DIR)/stage_endpoints_table.log

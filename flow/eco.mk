@@ -3,7 +3,7 @@
 ECO_INPUT  ?= $(FLOW_RESULTS)/5_route.odb
 ECO_OUTPUT ?= $(FLOW_RESULTS)/5_eco.odb
 ECO_REPORT ?= $(FLOW_REPORTS)/5_eco.rpt
-ECO_WORK   ?= $(FLOW_WORK)/objects/asap7/axum_sch/base/eco
+ECO_WORK   ?= $(call flow_folder,objects,$(GRADE_VARIANT))/eco
 ECO_LOG    ?= 5_eco
 ECO_CORNERS = slow fast
 
@@ -14,9 +14,9 @@ ECO_FILES = ECO_WORK=$(abspath $(ECO_WORK)) ECO_FIGURES=$(abspath $(ECO_WORK))/f
 
 # Time a database at each corner, one corner a session
 # Arguments: the database, before or after, and the variant whose logs get
-# the sessions' (base if left out).
+# the sessions' (the grade's if left out).
 eco_timing = for corner in $(ECO_CORNERS); do \
-    $(ORFS) FLOW_VARIANT=$(or $(3),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl \
+    $(ORFS) FLOW_VARIANT=$(or $(3),$(GRADE_VARIANT)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl \
       RUN_LOG_NAME_STEM=$(ECO_LOG)_$(2)_$$corner \
       $(ECO_FILES) ECO_TIMING_ODB=$(abspath $(1)) ECO_TIMING_LABEL=$(2) ECO_CORNER=$$corner || exit 1; \
   done
@@ -45,7 +45,7 @@ $(ECO_OUTPUT) $(ECO_REPORT) &: $(ECO_INPUT) $(ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_HO
 # The stage must repair a damaged copy of the routed database
 # The copy misses setup, hold and slew. The stage must find the misses,
 # leave none, and route the change without a violation.
-ECO_CASE_DIR = $(FLOW_WORK)/objects/asap7/axum_sch/base/eco_case
+ECO_CASE_DIR = $(call flow_folder,objects,$(GRADE_VARIANT))/eco_case
 
 eco_case: $(FLOW_RESULTS)/5_route.odb
 	rm -rf $(ECO_CASE_DIR)

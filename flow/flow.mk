@@ -1,18 +1,27 @@
 # Layout stages
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
 # Folder of one kind (results, reports, logs or objects) of a flow variant
 flow_folder = $(FLOW_WORK)/$(1)/asap7/axum_sch/$(2)
-FLOW_RESULTS := $(call flow_folder,results,base)
-FLOW_REPORTS := $(call flow_folder,reports,base)
-FLOW_LOGS    := $(call flow_folder,logs,base)
+BASE_RESULTS := $(call flow_folder,results,base)
 FLOW_THREADS ?= $(if $(THREADS),$(THREADS),8)
+
+# Settings and variant of the grade
+ifeq ($(GRADE),937)
+FLOW_CONFIG  := $(FLOW_ROOT)/flow/config_937.mk
+GRADE_VARIANT := grade_937
+else
+FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+GRADE_VARIANT := base
+endif
+FLOW_RESULTS := $(call flow_folder,results,$(GRADE_VARIANT))
+FLOW_REPORTS := $(call flow_folder,reports,$(GRADE_VARIANT))
+FLOW_LOGS    := $(call flow_folder,logs,$(GRADE_VARIANT))
 
 # Inputs, named as the top Makefile builds them
 FLOW_NETLIST   ?= build/synth/axum_sch.v
-FLOW_SDC       ?= constraints/axum_sch_func.sdc
+FLOW_SDC       ?= $(FUNC_SDC)
 FLOW_SHIFT_SDC ?= constraints/axum_sch_shift.sdc
 FLOW_DONT_USE  ?= build/tech/dont_use.txt
 FLOW_LAYER_RC  ?= flow/layer_rc.tcl
@@ -48,6 +57,7 @@ PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl spare_cells.tcl scan_s
 # Floorplan from the synthesized netlist
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
+ifeq ($(GRADE_VARIANT),base)
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DONT_USE) $(FLOW_HOLD) $(FLOW_LAYER_RC) \
     $(FLOW_KIT_RC) $(FLOW_RC_FIT) \
     $(FLOW_CONFIG) $(FLOOR_SCRIPTS)
@@ -56,6 +66,23 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DONT_USE) $(
 	$(ORFS) clean_synth clean_floorplan
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(ORFS) do-floorplan
+else
+# The grade takes the 800 MHz grade's floorplan as it is, with its own
+# constraints written beside it for placement
+$(BASE_RESULTS)/2_floorplan.odb: FORCE
+	$(MAKE) --no-print-directory GRADE=800 floorplan
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/2_floorplan.odb $(FLOW_SDC) $(FLOW_CONFIG) \
+    $(FLOW_ROOT)/flow/grade_floorplan.tcl
+	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grade_floorplan.tcl RUN_LOG_NAME_STEM=2_grade_floorplan \
+	  GRADE_FLOORPLAN_ODB=$< GRADE_FLOORPLAN_SDC=$(FLOW_RESULTS)/2_floorplan.sdc
+	cp $< $@
+endif
+
+.PHONY: FORCE
+FORCE:
 
 # Placement from the saved floorplan
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v place_report
@@ -143,7 +170,7 @@ CLOCK_NAME = $(basename $(notdir $(CLOCK_ODB)))
 
 clock_report: $(CLOCK_ODB) $(FLOW_ROOT)/flow/report_clocks.tcl
 	rm -f $(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt
-	$(call clock_reports,$(CLOCK_ODB),$(CLOCK_NAME),$(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt,slow fast typical,base)
+	$(call clock_reports,$(CLOCK_ODB),$(CLOCK_NAME),$(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt,slow fast typical,$(GRADE_VARIANT))
 	cat $(FLOW_REPORTS)/clocks_$(CLOCK_NAME).rpt
 
 # The clock report must fail on a database without a clock tree
@@ -214,7 +241,7 @@ endef
 
 $(FINAL_FILES) &: $(FLOW_RESULTS)/5_eco.odb
 	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
-	$(call finish_variant,base)
+	$(call finish_variant,$(GRADE_VARIANT))
 
 # Routed layout picture
 .PHONY: route_image
@@ -240,7 +267,7 @@ $(FLOW_ROOT)/runs/spares.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/layo
 
 # Hand-off views: GDS, scan netlist and chains, abstract, and parasitics,
 # constraints and timing model of each mode at each corner
-VIEW_DIR := $(FLOW_ROOT)/build/views
+VIEW_DIR := $(FLOW_ROOT)/build/views$(GRADE_SUFFIX)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
@@ -278,7 +305,7 @@ define write_views
 	    grep -v '^set_driving_cell' $(2)/axum_sch_$$view.sdc > $(call flow_folder,objects,$(1))/views_$$view.sdc; \
 	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$${view}_lib \
 	      VIEW_ODB=$(call flow_folder,results,$(1))/6_final.odb VIEW_CORNER=$$corner VIEW_SPEF=$(2)/axum_sch_$$corner.spef \
-	      VIEW_MODEL_SDC=$(call flow_folder,objects,$(1))/views_$$view.sdc VIEW_LIBRARY=axum_sch_$$view \
+	      VIEW_MODEL_SDC=$(call flow_folder,objects,$(1))/views_$$view.sdc VIEW_LIBRARY=$(LEVEL)_$$view \
 	      VIEW_LIB=$(2)/axum_sch_$$view.lib \
 	      VIEW_LEF=$$([ $$view = func_slow ] && echo $(2)/axum_sch.lef) || exit 1; \
 	  done; \
@@ -286,7 +313,7 @@ define write_views
 endef
 
 $(VIEW_FILES) &: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-	$(call write_views,base,$(VIEW_DIR))
+	$(call write_views,$(GRADE_VARIANT),$(VIEW_DIR))
 
 # Route-guide density in front of each macro's west face
 # The macro's size and the track pitches are the kit's LEF figures, in dbu.

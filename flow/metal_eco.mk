@@ -27,6 +27,7 @@ METAL_ECO_FILES = METAL_ECO_WORK=$(METAL_ECO_EDIT) METAL_ECO_CHANGES=$(METAL_ECO
 metal_eco_change:
 	@test -n "$(CHANGE)" -a -f "$(CHANGE)/change.tcl" -a "$(METAL_ECO_VARIANT)" != base \
 	  || { echo "metal_eco: CHANGE must name a folder with change.tcl, such as tests/cases/NAME, not base"; exit 1; }
+	@test "$(GRADE)" = 800 || { echo "metal_eco: a metal-only change is made on the 800 MHz grade's masks"; exit 1; }
 
 metal_eco: metal_eco_change $(METAL_ECO_DIR)/design.json $(METAL_ECO_RESULTS)/6_1_fill.odb \
     $(METAL_ECO_SYNTH)/axum_sch.v $(call view_files,$(METAL_ECO_VIEWS)) $(METAL_ECO_REPORT)
@@ -124,3 +125,13 @@ $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png: $(METAL_ECO_FINAL) $(FLOW_
 metal_eco_views_check: metal_eco
 	$(MAKE) --no-print-directory views_check VIEW_DIR=$(METAL_ECO_VIEWS) \
 	  VIEWS_LAYOUT=$(METAL_ECO_RESULTS)/6_final.def VIEWS_CHECK_DIR=$(CHECK_DIR)/views_$(METAL_ECO_VARIANT)
+
+# Four-state reset check of the variant
+# It runs on the patched copy's RTL and the variant's final netlist, so that
+# a change that moves a reset value is checked where it was made.
+.PHONY: metal_eco_reset_check
+
+metal_eco_reset_check: metal_eco
+	$(MAKE) --no-print-directory reset_check CHECK_DIR=$(BUILD)/checks_metal_eco \
+	  RESET_RTL="$$(sed -n '/"files"/,/]/p' $(METAL_ECO_DIR)/design.json | grep -o '$(METAL_ECO_SOURCE)/rtl/[^"]*' | tr '\n' ' ')" \
+	  RESET_NETLIST=$(METAL_ECO_RESULTS)/6_final.v

@@ -1,4 +1,4 @@
-include = ["signoff/axum_sch.limits.toml", "signoff/axum_sch_shared.toml"]
+include = ["signoff/axum_sch.limits.toml", "signoff/axum_sch_budgets.toml", "signoff/axum_sch_shared.toml"]
 name = "axum_sch-$change"
 design = "build/metal_eco/$change/design.json"
 

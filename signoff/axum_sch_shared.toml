@@ -1,49 +1,8 @@
-# Axum-SCH sign-off settings of the released layout and its ECO variants
+# Axum-SCH sign-off settings of both speed grades and the ECO variants
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["$source/sim/fakeregfile_32x46.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/axum_sch_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/axum_sch_shift.sdc"]
-
-# Project budgets for the ports that the specification leaves open
-# Rename registers dispatch_ready before it steers the next group
-[[timing.port]]
-name = ["dispatch_ready"]
-modes = ["func"]
-output_ns = [0.0, 0.8]
-
-# The clock controller drives reg_phase from a register beside the block
-[[timing.port]]
-name = ["reg_phase"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-
-# Scan pins are idle in functional mode but stay timed
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-
-# Scan shift at 100 MHz from the tester's pads
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Every port is driven by a mid-size buffer and sees a short wire
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
 
 # Only OKAY and SLVERR are answered, so the low response bits stay zero
 [[allow]]
