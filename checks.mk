@@ -163,3 +163,23 @@ views_check_case: $(VIEW_FILES) $(VIEWS_FIGURES)
 	    || { echo "FAIL views_check_case: $$check missed the broken views"; exit 1; }; \
 	done
 	@echo "PASS views_check_case: views_check fails the broken views on $(VIEWS_CASE_FAILS)"
+
+# Abstract of the grade against the 800 MHz grade's
+# Both grades give the chip one abstract, with the same outline, pins and
+# obstructions.
+LEF_REFERENCE ?= build/views/axum_sch.lef
+LEF_CANDIDATE ?= $(VIEW_DIR)/axum_sch.lef
+LEF_MATCH = tclsh scripts/lef_match.tcl -reference $(LEF_REFERENCE) -candidate $(LEF_CANDIDATE)
+
+.PHONY: lef_match lef_match_case
+
+lef_match:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,lef_match,$(LEF_MATCH),$(CHECK_DIR)/lef_match.log)
+
+# The check must fail on a copy of the reference with one pin moved
+lef_match_case: override LEF_CANDIDATE = $(CASE_DIR)/lef_moved_pin.lef
+lef_match_case:
+	mkdir -p $(CASE_DIR)
+	tclsh tests/cases/lef_match_moved_pin.tcl $(LEF_REFERENCE) $(LEF_CANDIDATE)
+	@$(call check_case,lef_match,$(LEF_MATCH),dispatch_valid\[0\])
