@@ -106,9 +106,9 @@ $(FLOW_REPORTS)/3_place_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flo
 	  TIMING_REPORT=$@
 
 # Layout picture
-place_image: $(FLOW_ROOT)/runs/place.png
+place_image: $(FLOW_ROOT)/runs/place$(GRADE_SUFFIX).png
 
-$(FLOW_ROOT)/runs/place.png: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/flow/place_image.tcl
+$(FLOW_ROOT)/runs/place$(GRADE_SUFFIX).png: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/flow/place_image.tcl
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -exit $(FLOW_ROOT)/flow/place_image.tcl
@@ -246,9 +246,9 @@ $(FINAL_FILES) &: $(FLOW_RESULTS)/5_eco.odb
 # Routed layout picture
 .PHONY: route_image
 
-route_image: $(FLOW_ROOT)/runs/route.png
+route_image: $(FLOW_ROOT)/runs/route$(GRADE_SUFFIX).png
 
-$(FLOW_ROOT)/runs/route.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/route_image.tcl
+$(FLOW_ROOT)/runs/route$(GRADE_SUFFIX).png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/route_image.tcl
 	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -exit $(FLOW_ROOT)/flow/route_image.tcl
@@ -260,9 +260,9 @@ PYTHON_EXE ?= python3
 IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
 
-spare_image: $(FLOW_ROOT)/runs/spares.png
+spare_image: $(FLOW_ROOT)/runs/spares$(GRADE_SUFFIX).png
 
-$(FLOW_ROOT)/runs/spares.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/layout_image.py
+$(FLOW_ROOT)/runs/spares$(GRADE_SUFFIX).png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py --def $< --image $@ --lef $(IMAGE_LEFS)
 
 # Hand-off views: GDS, scan netlist and chains, abstract, and parasitics,
