@@ -9,6 +9,8 @@ CORR_SIGNOFF  ?= $(CORR_DIR)/signoff
 CORR_LAYER_RC ?= $(FLOW_LAYER_RC)
 CORR_WORK     ?= $(CORR_DIR)/estimates
 CORR_THREADS  ?= $(THREADS)
+# Sign-off flags for the compared run, such as -D layout=base for the 937.5 MHz constraints on the 800 MHz layout
+CORR_SIGNOFF_FLAGS ?=
 
 CORR_REPORT = $(CORR_SIGNOFF)/report.json
 CORR_SPEF   = $(CORR_SIGNOFF)/parasitics/SS.spef
@@ -34,7 +36,7 @@ corr_run = $(ORFS) run WORK_HOME=$(abspath $(CORR_WORK))/flow \
 # the figures, so only a missing report stops here.
 $(CORR_REPORT) $(CORR_SPEF) &: $(CORR_LAYOUT)
 	@echo "corr: sign-off extraction and slack into $(CORR_SIGNOFF)"
-	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -j $(CORR_THREADS) --out $(CORR_SIGNOFF) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -j $(CORR_THREADS) --out $(CORR_SIGNOFF) $(CORR_SIGNOFF_FLAGS) \
 	  || echo "corr: sign-off ended with status $$?, its figures are read all the same"
 	test -f $(CORR_REPORT) && test -f $(CORR_SPEF)
 
@@ -159,3 +161,17 @@ wire_cap_check_case:
 
 stage_slack_check_case:
 	@$(call corr_case,stage_slack_check,more optimistic than sign-off)
+
+# Failing setup endpoints by unit on sign-off's parasitics
+# make GRADE=937 endpoint_families CORR_RESULTS=$(BASE_RESULTS) CORR_DIR=build/corr_937_on_800
+# CORR_SIGNOFF_FLAGS="-D layout=base" times the 800 MHz layout at the grade's constraints.
+.PHONY: endpoint_families
+
+endpoint_families: $(CORR_REPORT) $(CORR_SPEF) $(CORR_RESULTS)/6_final.odb scripts/endpoint_families.tcl
+	@mkdir -p $(CORR_WORK)
+	( $(call corr_run,scripts/endpoint_families.tcl,endpoint_families) FAMILY_ODB=$(CORR_RESULTS)/6_final.odb \
+	  FAMILY_SPEF=$(CORR_SPEF) FAMILY_TABLE=$(CORR_WORK)/endpoint_families.tsv ) > $(CORR_WORK)/endpoint_families.log 2>&1 \
+	  || { tail -n 20 $(CORR_WORK)/endpoint_families.log; exit 1; }
+	@grep -qx 'endpoint_families: end' $(CORR_WORK)/endpoint_families.log \
+	  || { echo "FAIL endpoint_families: the session stopped early"; tail -n 20 $(CORR_WORK)/endpoint_families.log; exit 1; }
+	@grep '^endpoint_families:' $(CORR_WORK)/endpoint_families.log

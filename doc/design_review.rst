@@ -1,7 +1,7 @@
 Plan review
 ===========
 
-The plan was reviewed four times against the requirements by working concrete
+The plan was reviewed five times against the requirements by working concrete
 cases through it. The table keeps each finding that held, its severity, the
 fix now in the design, and the test or run that covers it. Test names are
 runs of the testbench, its assertions, the project's own checks, or flow
@@ -268,3 +268,71 @@ released layout and the kit's cell widths.
      - Spare flops created after the chains are stitched stay out of them, with scan in and scan enable open.
      - The groups are created in the hook after global placement, before stitching.
      - placed-design check ``chains`` (4,241 of 4,241 flops), ``make scan_check``, views check ``scan_chains``
+
+Fifth review: 937.5 MHz speed grade
+-----------------------------------
+
+Release 1.2 adds a second implementation of the same RTL in the same die,
+closed at 1.0667 ns. The review worked cases through the plan and the draft
+limits against the release 1.1 layout, a timing probe of that layout at the
+new period, and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R41
+     - serious
+     - Port budgets scaled by the period (late tags 555 ps) let a late tag arrive about 29 ps after what the block is signed off against, because its budget is mostly wire, and every scaled figure fell below the requirements' own.
+     - The locked budgets stay in ps as at 800 MHz. The dispatch inputs, which then missed by about 41 ps on the unrepaired layout, are closed in the layout.
+     - sign-off ``sdc`` and ``slack`` of level ``axum_sch_937``, and ``make endpoint_families`` on the release 1.1 layout at the grade's constraints (run ``937-before``)
+   * - R42
+     - serious
+     - An RTL change built into both grades would move the 800 MHz grade's base layers, and the metal-only stage would then pass changes against masks that were never made.
+     - The 800 MHz grade keeps the release 1.1 RTL and layout. The grade needed no RTL change.
+     - ``make release_def_check`` (the final DEF against release 1.1's checksum) and ``make metal_eco_signoff``, run ``release-1.2``
+   * - R43
+     - serious
+     - Splitting a counter's carry over two cycles makes a read in the carry cycle return a count 65,536 too low, and the locked testbench reads a counter in that cycle only by chance.
+     - An RTL change must keep every port and register behaviour cycle for cycle and bring a directed test of the cycle that it touches. The grade closed with cells, placement and repair, so the RTL is unchanged.
+     - sign-off ``rtl`` and ``equiv`` of level ``axum_sch_937`` against the release RTL
+   * - R44
+     - serious
+     - A netlist synthesized at the shorter period grows, and the fixed core leaves about 1.2% of cell area before the starting utilization leaves its window.
+     - The grade lays out the 800 MHz grade's netlist on that grade's floorplan and applies its own constraints from placement on.
+     - ``make check_placed GRADE=937`` (utilization on the floorplan and on the placed database with the spares)
+   * - R45
+     - serious
+     - The block's drop rises with its power to about 2.7%, which leaves the chip grid about 0.3% of a 3% rail where the integration notes promised about 0.7%.
+     - The locked limit stays 3%, and the integration notes give the chip's share of each rail for each grade.
+     - sign-off ``ir`` of level ``axum_sch_937`` with 2.93 mW for each macro, run ``release-1.2``
+   * - R46
+     - minor
+     - RVT spare gates near paths that close with little slack at 937.5 MHz serve fewer fixes.
+     - The integration notes say so.
+     - integration notes, Spare cells and metal-only changes
+   * - R47
+     - minor
+     - The comment on the cell setting called it a ceiling, but the size check allows half as much again.
+     - It is called the planned size.
+     - the grade's locked limits
+   * - R48
+     - minor
+     - A goal on die area alone passes a die of another shape.
+     - Goals on die width and height.
+     - sign-off ``goals`` of level ``axum_sch_937``, and ``make lef_match`` on the grade's abstract
+   * - R49
+     - minor
+     - Without a bound on the longest ``set_max_delay``, the grade's constraints could keep the 1,250 ps reset bound.
+     - ``max_delay_ns`` of 1.0667 in the grade's limits, and the grade's constraints bound the resets by their one period.
+     - sign-off ``sdc`` of level ``axum_sch_937`` (figure ``max_delays_ns``)
+   * - R50
+     - minor
+     - A make target for the grade that ``make signoff`` does not run would leave one level out of the run that signs the design off.
+     - ``make signoff`` builds and signs off both grades and the metal-only variant.
+     - run ``release-1.2``

@@ -3,12 +3,14 @@ design = "build/grade_937/design.json"
 
 [files]
 synth = "build/synth/axum_sch.v"
-def = "build/flow/results/asap7/axum_sch/grade_937/6_final.def"
-gds = "build/flow/results/asap7/axum_sch/grade_937/6_final.gds"
+def = "build/flow/results/asap7/axum_sch/$layout/6_final.def"
+gds = "build/flow/results/asap7/axum_sch/$layout/6_final.gds"
 
-# Sources of the bench and the macro model
+# Sources of the bench and the macro model, and the flow variant signed off
+# -D layout=base times the 800 MHz layout at this grade's constraints.
 [vars]
 source = "."
+layout = "grade_937"
 
 [[mode]]
 name = "func"
