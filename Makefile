@@ -187,11 +187,16 @@ release_def_check:
 	  echo "FAIL release_def_check: sha256 $$built, release 1.1 has $$recorded"; exit 1; \
 	fi
 
-# The check must fail on another layout, here the 937.5 MHz grade's
+# The check must fail on a copy of the DEF with one cell placed elsewhere
+RELEASE_DEF_CASE = $(BUILD)/release_def_case/6_final.def
+
 release_def_check_case:
-	@if $(MAKE) --no-print-directory release_def_check \
-	    RELEASE_DEF=$(call flow_folder,results,grade_937)/6_final.def > $(BUILD)/release_def_check_case.log 2>&1; then \
-	  echo "FAIL release_def_check_case: the check passed another layout"; exit 1; \
+	@mkdir -p $(dir $(RELEASE_DEF_CASE))
+	awk '!moved && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&0"); moved = 1 } { print }' \
+	  $(RELEASE_DEF) > $(RELEASE_DEF_CASE)
+	@if $(MAKE) --no-print-directory release_def_check RELEASE_DEF=$(RELEASE_DEF_CASE) \
+	    > $(BUILD)/release_def_check_case.log 2>&1; then \
+	  echo "FAIL release_def_check_case: the check passed a changed layout"; exit 1; \
 	fi
 	@grep -q '^FAIL release_def_check: sha256' $(BUILD)/release_def_check_case.log \
 	  || { echo "FAIL release_def_check_case: the check failed for another reason"; cat $(BUILD)/release_def_check_case.log; exit 1; }
