@@ -6,7 +6,8 @@ server processor. The core runs two threads. Rename delivers up to four
 micro-ops a cycle from the west, the scheduler holds them until their
 sources are ready, and four issue ports leave on the east edge toward the
 execution pipes. The block is closed flat as one level, ``axum_sch``, on
-ASAP7 at 800 MHz. This page gives the units, the pipeline, the memories,
+ASAP7 at 800 MHz, and a second speed grade of the same RTL and die at
+937.5 MHz. This page gives the units, the pipeline, the memories,
 the clocks, the floorplan and the main sizes and margins. The ports,
 registers and cycle rules are in the Axum-SCH interface page, and the
 review findings with the tests that cover them are in the plan review page.
@@ -339,6 +340,78 @@ result is a flow variant with its own database, GDS and views, and sign-off
 runs on it with the frozen check against the released layout (base layers,
 placement, pins and outline), equivalence with the new netlist and every
 other check.
+
+Speed grade at 937.5 MHz
+------------------------
+
+A second product pairs the processor with LPDDR5X-7500 memory, whose
+fabric clock, one eighth of 7,500 MT/s, is also the core clock. The block
+therefore has a second speed grade, level ``axum_sch_937``, closed at
+1.0667 ns. It is the same RTL and the same synthesized netlist in the same
+die, with the same floorplan, pins, payload macro places, power grid, spare
+groups and scan structure, so the chip sees one abstract and a second set
+of timing views. The 800 MHz grade stays as released in 1.1, and a
+metal-only change is made against its masks.
+
+======== =================================== ========== ======
+Clock    Source                              Period     Mode
+======== =================================== ========== ======
+clk      port ``clk``                        1.0667 ns  func
+reg_clk  the same clock gate, every second   2.1333 ns  func
+         cycle
+scan_clk port ``clk``                        10 ns      shift
+======== =================================== ========== ======
+
+Uncertainty, the 5% derates and the macro's 10% are those of the 800 MHz
+grade. The port budgets of the requirements stay in ps, because the wire
+to each neighbour does not shrink with the clock, so the block keeps less
+of each cycle than at 800 MHz. The project's own budgets are derived in the
+same way.
+
+====================== ======== ========== =====================================
+Port                   800 MHz  937.5 MHz  Derivation at 937.5 MHz
+====================== ======== ========== =====================================
+``dispatch_ready``     800 ps   616.7 ps   the period less the 450 ps dispatch
+                                           budget, which rename spends after it
+                                           reads ready
+``reg_phase``          600 ps   600 ps     driven by a register beside the
+                                           block over the same wire
+``scan_in``,           600 ps   600 ps     idle in mode ``func``, held to the
+``scan_out``                               same wire budget
+``rst_n``,             1,250 ps 1,066.7 ps one core period, so that an assertion
+``reg_rst_n``                              reaches its synchronizer in the next
+                                           cycle
+shift ports            4 ns     4 ns       mode ``shift`` is the same at both
+                                           grades
+====================== ======== ========== =====================================
+
+The grade's constraints (constraints/axum_sch_937_func.sdc) are arranged
+as the 800 MHz constraints and set the period once, and every figure that
+follows the cycle is derived from it. Mode ``shift`` uses the 800 MHz
+grade's file. Each macro counts 2.93 mW in the drop analysis, the 2.5 mW of
+the 800 MHz grade scaled with the frequency.
+
+The grade's flow (``make GRADE=937``, settings in flow/config_937.mk) takes
+the 800 MHz grade's floorplan database as it is and applies its own
+constraints from placement on. Starting utilization is therefore the 800
+MHz grade's 46% in the same core, and a netlist synthesized at the grade's
+clock would be used only if its floorplan still read 46%. Repair may use
+LVT and SLVT logic cells up to the 28% share, because the grade buys speed
+with leakage. The technology set-up, the don't-use list, the tree cells
+and the hold cells are those of the 800 MHz grade. Hold is met at FF with
+the RVT delay cells.
+
+Timed at 1.0667 ns with its sign-off parasitics, the release 1.1 layout
+misses setup by 114.2 ps on 168 of 18,390 endpoints (run ``937-before``).
+Placement repair at the grade's constraints closes every family with cells
+alone, mostly by moving the cells of the loops to LVT and SLVT, and the
+RTL is unchanged. Two settings differ from the 800 MHz grade by stage.
+
+* Placement caps the timing weights of nets at 4 against the stock 5,
+  because the weights that the grade's clock gives the dense select logic
+  of cluster 1 near the south edge left one or two gcell edges there a track
+  over capacity at global routing in five of six runs.
+* The placement margin is 90 ps, as derived under Stage margins.
 
 Technology set-up
 -----------------
