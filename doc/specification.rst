@@ -480,6 +480,29 @@ The tree stage still estimates its wires from placement, which reads the
 worst paths 4 ps fast on average. The wire estimate on global routes reads
 them 10 ps slow on average, more on the paths into the macros.
 
+The 937.5 MHz grade's margins are derived in the same way on its own
+layout (run ``937-8``), against its sign-off slack of +70.6 ps.
+
+============== ============ ====== ========= ================= ======
+Stage          Clock tree   Wires  Repair    Worst slack less  Margin
+                                             margin, against
+                                             sign-off
+============== ============ ====== ========= ================= ======
+Placement      +29.3        -2.6   +59.9     -22.0             90
+Clock tree     +1.4         -2.6   +17.6     -25.1             20
+Global routing +1.1         -11.3  0         -14.5             0
+============== ============ ====== ========= ================= ======
+
+At the grade's clock the later repairs cost the worst endpoints more than
+the tree does: hold repair after the tree pads the paths into the macros'
+read enables and addresses, which meet setup by the least, with delay
+cells, and takes about 60 ps from them on average. Placement repair always
+runs and ends 44 to 81 ps over its margin, so a margin of 40 or 60 ps left
+placement at or over sign-off (runs ``937-2`` and ``937-7``). At 90 ps
+sign-off gains more than placement does and the stage reads 22.0 ps under
+it. The tree and global routing met their margins of 20 and 0 ps by far
+and did not repair.
+
 A change of the RC fit, the floorplan or the RTL needs ``make
 stage_endpoints`` on the new routed layout, to check that each stage's
 worst slack still falls inside its window.
