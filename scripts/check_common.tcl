@@ -5,6 +5,22 @@ proc fail_check { name reason } {
   exit 1
 }
 
+# Count and print one item of a check, and give its verdict
+set passed 0
+set failed 0
+
+proc verdict { ok check detail } {
+  global passed failed
+  if { $ok } {
+    incr passed
+    puts "PASS $check: $detail"
+  } else {
+    incr failed
+    puts "FAIL $check: $detail"
+  }
+  return $ok
+}
+
 proc require_file { name path } {
   if { $path == "" || ![file isfile $path] } {
     fail_check $name "missing file [expr { $path == "" ? "(none given)" : $path }]"

@@ -340,19 +340,12 @@ proc first_few { items } {
   return [join $items {, }]
 }
 
-set passed 0
-set failed 0
 set failures {}
 
-proc verdict { ok check detail { names {} } } {
-  global passed failed failures
-  if { $ok } {
-    incr passed
-    puts "PASS $check: $detail"
-  } else {
-    incr failed
-    puts "FAIL $check: $detail"
-    lappend failures "$check ([first_few $names])"
+# Keep each failed item with the names that differ, for the last line
+proc item_verdict { ok check detail { names {} } } {
+  if { ![verdict $ok $check $detail] } {
+    lappend ::failures "$check ([first_few $names])"
   }
 }
 
@@ -437,14 +430,14 @@ proc compare_pins { check supply keys label } {
   }
   set layers [lsort -dictionary -unique $layers]
   if { [llength $names] == 0 } {
-    verdict 0 $check "no $label pins in the reference" [list "no $label pins"]
+    item_verdict 0 $check "no $label pins in the reference" [list "no $label pins"]
     return
   }
   set detail "[llength $names] $label pins, $shape_count shapes on [join $layers { and }]"
   if { [llength $differences] > 0 } {
-    verdict 0 $check "$detail, [llength $differing] differ: [first_few $differences]" $differing
+    item_verdict 0 $check "$detail, [llength $differing] differ: [first_few $differences]" $differing
   } else {
-    verdict 1 $check "$detail, every one equal in name, [join [string toupper $keys] {, }] and port shapes with their layers"
+    item_verdict 1 $check "$detail, every one equal in name, [join [string toupper $keys] {, }] and port shapes with their layers"
   }
 }
 
@@ -481,9 +474,9 @@ foreach { key label } { name MACRO class CLASS origin ORIGIN foreign FOREIGN siz
   }
 }
 if { [llength $differences] > 0 } {
-  verdict 0 lef_outline "reference [join $outline {, }]; [join $differences {, }]" $keys
+  item_verdict 0 lef_outline "reference [join $outline {, }]; [join $differences {, }]" $keys
 } else {
-  verdict 1 lef_outline "[join $outline {, }] in both"
+  item_verdict 1 lef_outline "[join $outline {, }] in both"
 }
 
 # Pins
@@ -495,10 +488,10 @@ set expected [dict get $reference_macro obstructions]
 set found [dict get $candidate_macro obstructions]
 set layers [lsort -dictionary -unique [lmap shape $expected { lindex $shape 0 }]]
 if { $expected != $found } {
-  verdict 0 lef_obstructions "[llength $expected] shapes in the reference, [llength $found] in the candidate:\
+  item_verdict 0 lef_obstructions "[llength $expected] shapes in the reference, [llength $found] in the candidate:\
     [shape_difference $expected $found]" [list OBS]
 } else {
-  verdict 1 lef_obstructions [expr { [llength $expected] == 0 ? "no obstructions in either" :
+  item_verdict 1 lef_obstructions [expr { [llength $expected] == 0 ? "no obstructions in either" :
     "[llength $expected] shapes on [llength $layers] layers ([join $layers { }]) in both" }]
 }
 

@@ -17,20 +17,6 @@ if { ![string is double -strict $tolerance_ps] } {
   fail_check $name "tolerance '$tolerance_ps' is not a number"
 }
 
-set passed 0
-set failed 0
-
-proc verdict { ok check detail } {
-  global passed failed
-  if { $ok } {
-    incr passed
-    puts "PASS $check: $detail"
-  } else {
-    incr failed
-    puts "FAIL $check: $detail"
-  }
-}
-
 # Stop the whole check on an input that cannot be read
 proc unreadable { reason } {
   fail_check views_check $reason
