@@ -162,7 +162,7 @@ signoff:
 	done; \
 	exit $$status
 
-grade_signoff: final views
+grade_signoff: final views $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for step in $(SIGNOFF_STEPS_$(GRADE)); do \

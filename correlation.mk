@@ -34,7 +34,7 @@ corr_run = $(ORFS) run WORK_HOME=$(abspath $(CORR_WORK))/flow \
 # Sign-off reads the layout that its configuration names, and the checks
 # fail where that is not CORR_LAYOUT. A run that fails on slack still gives
 # the figures, so only a missing report stops here.
-$(CORR_REPORT) $(CORR_SPEF) &: $(CORR_LAYOUT)
+$(CORR_REPORT) $(CORR_SPEF) &: $(CORR_LAYOUT) $(GRADE_DESIGN)
 	@echo "corr: sign-off extraction and slack into $(CORR_SIGNOFF)"
 	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -j $(CORR_THREADS) --out $(CORR_SIGNOFF) $(CORR_SIGNOFF_FLAGS) \
 	  || echo "corr: sign-off ended with status $$?, its figures are read all the same"
