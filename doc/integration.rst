@@ -6,6 +6,38 @@ LEF abstract, Liberty timing models, scan netlist with its chains, SPEF and
 constraints. These notes tell you what the core around it must provide and
 what each view holds.
 
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL in the same die. The
+800 MHz grade serves the processor with LPDDR5-6400 memory, and the
+937.5 MHz grade the one with LPDDR5X-7500, whose core clock is 1.0667 ns.
+Both grades have the same outline, pins, supply straps, payload macro
+places and scan chains, so the core sees one abstract, and ``make
+lef_match GRADE=937`` shows the two LEF files equal shape by shape. The
+cells under them differ, so take the GDS, netlist, SPEF and timing models
+of the grade that your product uses.
+
+==================================== ======================== ========================
+Item                                 800 MHz                  937.5 MHz
+==================================== ======================== ========================
+Sign-off level                       ``axum_sch``             ``axum_sch_937``
+Views                                ``make views``,          ``make views GRADE=937``,
+                                     build/views              build/views_937
+``clk`` and ``reg_clk``              1.25 and 2.5 ns          1.0667 and 2.1333 ns
+Setup at SS, hold at FF              +69.3 ps, +12.6 ps       +70.6 ps, +14.6 ps
+SLVT and LVT share of instances      0.81%, 6.12%             6.58%, 12.55%
+Power over the workload              63.1 mW                  74.1 mW
+Leakage at TT                        1.037 mW                 1.052 mW
+Static drop, each macro at           2.31% at 2.5 mW          2.70% at 2.93 mW
+Chip grid's share of the 3% rail     0.69%                    0.30%
+==================================== ======================== ========================
+
+The figures come from run ``release-1.2``. The drop and power figures are
+estimates, because they rest on the power assumed for each payload macro,
+and sign-off prices leakage at TT, where the macros' typical view gives
+most of it. At the slow corner leakage is about seven times higher.
+
 Placement and neighbours
 ------------------------
 
@@ -17,8 +49,8 @@ of the payload macros, which sit flush with the north and south core edges
 in the east half.
 
 Rename abuts the west edge, and its dispatch outputs must come straight
-from registers, because the block budgets 450 ps of the 1.25 ns cycle to
-their arrival. The execution pipes sit east of the block. The load pipe is
+from registers, because the block budgets 450 ps of the cycle to their
+arrival at both grades. The execution pipes sit east of the block. The load pipe is
 far, so its late tag arrives 650 ps into the cycle, and the issue outputs
 must be captured within 700 ps of the clock (550 ps output budget). The
 register interface is on the north edge and is timed against the register
@@ -37,11 +69,15 @@ grid's own pitch. Under M9, narrow M8 straps on the rails join the M9
 straps at every crossing of their own net, so the two layers form one
 mesh that spreads the current between your feed points.
 
-The block's static drop is 2.31% at sign-off (run ``release-1.1``), with every
-M9 strap held at the pin voltage and 2.5 mW counted for each payload macro.
-That figure is an estimate, because the macro's power is an assumption and
+The block's static drop is 2.31% at sign-off for the 800 MHz grade and
+2.70% for the 937.5 MHz grade (run ``release-1.2``), with every M9 strap
+held at the pin voltage and 2.5 or 2.93 mW counted for each payload macro.
+Those figures are estimates, because the macro's power is an assumption and
 not a characterized value. The 3% rail budget is shared between the levels,
-so the chip grid may drop at most the rest (about 0.7%) up to the straps.
+so the chip grid may drop at most the rest up to the straps: 0.69% of each
+rail for the 800 MHz grade and 0.30% for the 937.5 MHz grade. The worst
+node lies on a payload macro's M4 supply rows, so the block's figure follows
+the macros' power and not the placement of the cells.
 
 Clocks
 ------
@@ -125,11 +161,23 @@ allocation, fairness, flush, tag broadcast, the selects and tag mux, and the
 register block. A fix that touches each of the 64 entries needs more gates
 than the pool holds, and so needs new base layers.
 
+The 937.5 MHz grade has the same groups at the same places. Its spare
+cells are RVT, like the 800 MHz grade's, while the paths around them close
+with LVT and SLVT cells, so a fix on a path that meets the grade's clock
+with little slack (the tag registers into the macros' reads, the selects,
+the tag broadcast and the event counters) may not meet it with spare
+gates, and serves fewer fixes there than at 800 MHz. The metal-only stage
+and its proof case run on the 800 MHz grade's masks, and ``make
+metal_eco`` refuses the other grade, because no change has been proven on
+it.
+
 Hand-off views
 --------------
 
-``make views`` writes the views into build/views from the final routed
-database. Each timing view is written in a session that loads its own
+``make views`` writes the 800 MHz grade's views into build/views from its
+final routed database, and ``make views GRADE=937`` the 937.5 MHz grade's
+into build/views_937, with the same file names. The Liberty libraries of
+the second grade are named ``axum_sch_937_MODE_CORNER``. Each timing view is written in a session that loads its own
 corner alone, because with both corners loaded the fast model takes the
 slow corner's delays. The slow corner is SS at 0.63 V and 100 C, and the
 fast corner is FF.

@@ -4,6 +4,88 @@ Releases
 Each release is named by the commit that its release run built from a
 clean checkout. The repository holds no tags.
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 937.5 MHz speed grade, level ``axum_sch_937``, for the
+processor paired with LPDDR5X-7500 memory, whose core clock is 1.0667 ns.
+The grade is a second layout of the same RTL and netlist in the same die,
+with the same floorplan, pins, macros, power grid, spare groups and scan
+chains, so the chip sees one abstract for both grades. The 800 MHz grade is
+release 1.1 unchanged: its final DEF is release 1.1's byte for byte. The
+release run ``release-1.2`` built both grades and the metal-only proof case
+from a clean checkout of commit 9e9d6d5 with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``.
+
+The design is not signed off. The sign-off command passes every check on
+both grades and on the proof case, and every check of the project's own
+passes on both grades except the per-net wire-capacitance correlation,
+which stands in the pending list for each grade.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``make GRADE=937`` runs every layout, view and check target for the new
+  grade in its own flow variant and folders. The grade takes the 800 MHz
+  grade's floorplan database as it is and applies its own constraints from
+  placement on, so its starting utilization and equivalence reference are
+  the 800 MHz grade's.
+* The grade's constraints keep the port budgets in ps, set the period once
+  and derive the reset bound and the ``dispatch_ready`` budget from it. Its
+  sign-off configuration includes the locked limits of the grade and the
+  settings that both grades share.
+* Placement caps the timing weights of nets at 4, because at the grade's
+  clock the stock weights crowded the selects of cluster 1 over the global
+  routes' capacity, and the placement margin is 90 ps. Repair reaches the
+  clock by moving the loops' cells to LVT and SLVT (6.58% SLVT). No RTL
+  change was needed.
+* ``make lef_match`` checks that the grade's abstract equals the 800 MHz
+  grade's shape by shape, and ``make release_def_check`` that the 800 MHz
+  grade's final DEF is release 1.1's. ``make signoff`` runs both, and
+  ``make test`` places the grade and runs its early sign-off and
+  equivalence.
+* The four-state reset check now runs on the metal-only variant too, and the
+  static drop's worst node is traced to a macro's M4 supply rows (runs
+  ``metal-eco-reset`` and ``ir-drop-node``).
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================= ====================== ======================
+Figure                            800 MHz                937.5 MHz
+================================= ====================== ======================
+Die                               115.02 x 76.68 um      115.02 x 76.68 um
+Cells at synthesis, placed        21,457, 25,336         21,457, 26,094
+Setup, func, SS and FF            +69.3 ps, +271.2 ps    +70.6 ps, +256.7 ps
+Hold, worst (FF)                  +12.6 ps               +14.6 ps
+Clock skew on clk                 14.9 ps                14.4 ps
+Static drop                       2.31% (16.2 mV)        2.70% (18.9 mV)
+Power, workload window            63.1 mW                74.1 mW
+Leakage at TT                     1.037 mW               1.052 mW
+SLVT and LVT share of instances   0.81%, 6.12%           6.58%, 12.55%
+Sustained issue rate              4.00 a cycle           4.00 a cycle
+Stage slack less margin           17.0 to 18.8 ps under  14.5 to 25.1 ps under
+Wire capacitance, total           +0.36%                 +0.60%
+Long nets within 15%              82.5% (limit 90%)      80.7% (limit 90%)
+================================= ====================== ======================
+
+The release run took 34 minutes with eight threads for both grades and
+the proof case. Drop, power and leakage are estimates, because they rest on the power
+assumed for each payload macro (2.5 mW at 800 MHz, 2.93 mW at 937.5 MHz)
+and on the macro's typical-only view.
+
+What is open in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The per-net wire-capacitance correlation misses its target on both
+  grades, for the reasons given under release 1.0. The grade uses the same
+  RC fit.
+* Mutant 93 survives at a release, as in release 1.0.
+* The metal-only stage is proven on the 800 MHz grade alone, and the RVT
+  spares serve fewer fixes on the paths that meet 937.5 MHz narrowly.
+* The chip grid keeps 0.30% of each rail at 937.5 MHz, against 0.69% at
+  800 MHz.
+
 Release 1.1
 -----------
 

@@ -22,6 +22,23 @@ Run                Commit  Stage     ENTRIES WNS   TNS    Hold WNS Overflow DRC 
 `spares-1`_        0c377d3 sign-off  64      69.3  0.0    12.6     0        0   3,333
 `release-1.1`_     858120c sign-off  64      69.3  0.0    12.6     0        0   3,333
 `metal-eco`_       858120c sign-off  64      70.1  0.0    12.0     \-       0   3,333
+`ir-drop-node`_    5bd79cb sign-off  64      \-    \-     \-       \-       \-  \-
+`metal-eco-reset`_ 5bd79cb reset     64      \-    \-     \-       \-       \-  \-
+`937-before`_      44a087c sign-off  64      -114  -10070 12.6     0        0   3,333
+`937-1`_           42dd40d global    64      16.0  0.0    -4.7     1        \-  \-
+                           routing
+`937-2`_           see run sign-off  64      44.4  0.0    13.2     0        0   3,389
+`937-3 to 937-6`_  see run global    64      17.4  0.0    \-       1 to 2   \-  \-
+                           routing           to
+                                             44.7
+`937-trials`_      see run global    64      12.2  0.0    \-       0 to 2   \-  \-
+                           routing           to
+                                             55.9
+`937-7`_           see run sign-off  64      50.1  0.0    13.1     0        0   \-
+`937-8`_           see run sign-off  64      70.6  0.0    14.6     0        0   3,374
+`release-1.2`_     9e9d6d5 sign-off  64      69.3  0.0    12.6     0        0   3,333
+`release-1.2`_     9e9d6d5 sign-off, 64      70.6  0.0    14.6     0        0   3,374
+                           937
 ================== ======= ========= ======= ===== ====== ======== ======== === ==========
 
 Two further routed runs tried stage margins fitted to more than one run
@@ -52,6 +69,13 @@ margins anew (`spares-1`_). Run ``metal-eco`` is the proof case of the
 metal-only stage, made inside ``release-1.1``. Its area includes the
 spares, which it rewires without adding a cell.
 
+Runs ``937-before`` to ``937-8`` closed the 937.5 MHz grade. The rows of
+runs ``937-2``, ``937-7`` and ``937-8`` give the layout before the
+settings that the next run changed were committed, so each record names the
+commit and the settings it ran with. The trials ran in flow variants of
+their own with four threads, and the first of them repeated run ``937-3``
+exactly.
+
 The RTL is frozen at commit a1b453d (`RTL freeze`_).
 
 .. _RTL freeze: rtl_freeze.rst
@@ -71,3 +95,13 @@ The RTL is frozen at commit a1b453d (`RTL freeze`_).
 .. _spares-1: spares_1.rst
 .. _release-1.1: release_1_1.rst
 .. _metal-eco: metal_eco_status_core_reset.rst
+.. _ir-drop-node: ir_drop_node.rst
+.. _metal-eco-reset: metal_eco_reset_check.rst
+.. _937-before: grade_937_before.rst
+.. _937-1: grade_937_1.rst
+.. _937-2: grade_937_2.rst
+.. _937-3 to 937-6: grade_937_overflow.rst
+.. _937-trials: grade_937_overflow.rst
+.. _937-7: grade_937_7.rst
+.. _937-8: grade_937_8.rst
+.. _release-1.2: release_1_2.rst
