@@ -4,24 +4,18 @@ Grade 937.5 MHz, first placement
 Run ``937-1`` laid out the 800 MHz grade's netlist on its floorplan with
 the grade's constraints from placement on, on commit 42dd40d, with the 800
 MHz grade's settings (placement margin 40 ps, tree 20 ps, global routing
-0 ps). Placement repair closed every unit at once::
+0 ps). Placement repair closed every unit at once. It started from a worst
+slack of -54.9 ps (TNS -671.2 ps, 24 endpoints, with no margin) and ended
+at +87.9 ps, after it resized 11,044 cells (1,950 up, 585 down and 8,509 to
+another threshold voltage), took out 408 buffers and added 68, for 0.6%
+less cell area. The worst placed paths were then the event counters. The
+SLVT share of the placed netlist was 4.88% (slvt_check on 3_place.v).
 
-  Iter  | Removed | Resized | Inserted | Cloned | Pin   | Area  |    WNS   |    TNS  | Viol
-      0 |       0 |       0 |        0 |      0 |     0 | +0.0% |  -54.893 |  -671.2 |   24
-  final |     408 |   11044 |       68 |      0 |    30 | -0.6% |   87.908 |     0.0 |    0
-  [INFO RSZ-0051] Resized 11044 instances: 1950 up, 0 up match, 585 down, 8509 VT
-
-The repair moved 8,509 cells to another threshold voltage and left the
-worst placed paths on the event counters. The SLVT share of the placed
-netlist was 4.88% (slvt_check on 3_place.v).
-
-Global routing then ended one track over on one M4 gcell edge, so the run
-stopped before detailed routing::
-
-  M4              208831         77540           37.13%             1 /  0 /  1
-  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-  violation type: Horizontal congestion
-    bbox = (55.8600, 8.5500) - (56.4300, 9.1200)
+Global routing then ended one track over on one M4 gcell edge, a
+horizontal edge at x 55.86 to 56.43 and y 8.55 to 9.12 um, and the router
+reported that the edge still had free tracks beyond its adjusted capacity.
+The run stopped before detailed routing, because the flow routes only
+without overflow.
 
 The edge lies in the select logic of cluster 1 (age-matrix bits, select
 gates and the read-address logic of the south-west macro), west of the
