@@ -19,6 +19,16 @@ FLOW_RESULTS := $(call flow_folder,results,$(GRADE_VARIANT))
 FLOW_REPORTS := $(call flow_folder,reports,$(GRADE_VARIANT))
 FLOW_LOGS    := $(call flow_folder,logs,$(GRADE_VARIANT))
 
+# Released layout of the grade
+# Release 1.3 adds supply stacks over the macros to each grade's base-layer
+# layout with metal and vias alone. The metal-only stage makes it, and the
+# sign-off level, the views and the checks read it.
+GRID_CHANGE     := changes/supply_stacks
+VARIANT_PREFIX  := $(if $(filter 937,$(GRADE)),grade_937_)
+RELEASE_VARIANT := $(VARIANT_PREFIX)$(notdir $(GRID_CHANGE))
+RELEASE_RESULTS := $(call flow_folder,results,$(RELEASE_VARIANT))
+RELEASE_FINAL   := $(addprefix $(RELEASE_RESULTS)/6_final.,odb def v gds)
+
 # Inputs, named as the top Makefile builds them
 FLOW_NETLIST   ?= build/synth/axum_sch.v
 FLOW_SDC       ?= $(FUNC_SDC)
@@ -312,8 +322,28 @@ define write_views
 	done
 endef
 
-$(VIEW_FILES) &: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-	$(call write_views,$(GRADE_VARIANT),$(VIEW_DIR))
+$(VIEW_FILES) &: $(RELEASE_FINAL) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	$(call write_views,$(RELEASE_VARIANT),$(VIEW_DIR))
+
+# Abstract of the base-layer layout, the one that release 1.2 handed off
+BASE_LEF := $(FLOW_ROOT)/build/views_base$(GRADE_SUFFIX)/axum_sch.lef
+
+.PHONY: base_lef
+
+base_lef: $(BASE_LEF)
+
+$(BASE_LEF): $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC)
+	mkdir -p $(@D) $(call flow_folder,objects,$(GRADE_VARIANT))
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_parasitics.tcl RUN_LOG_NAME_STEM=base_lef_spef \
+	  VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_SPEF=$(@D)/axum_sch_slow.spef
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=base_lef_sdc \
+	  VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_SPEF=$(@D)/axum_sch_slow.spef \
+	  VIEW_MODE_SDC=$(abspath $(FLOW_SDC)) VIEW_SDC=$(@D)/axum_sch_func_slow.sdc
+	grep -v '^set_driving_cell' $(@D)/axum_sch_func_slow.sdc > $(@D)/model_func_slow.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=base_lef \
+	  VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_SPEF=$(@D)/axum_sch_slow.spef \
+	  VIEW_MODEL_SDC=$(@D)/model_func_slow.sdc VIEW_LIBRARY=$(LEVEL)_func_slow \
+	  VIEW_LIB=$(@D)/axum_sch_func_slow.lib VIEW_LEF=$@
 
 # Route-guide density in front of each macro's west face
 # The macro's size and the track pitches are the kit's LEF figures, in dbu.

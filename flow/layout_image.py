@@ -45,13 +45,16 @@ def read_components(def_path):
     return units, die, components
 
 
-def changed_metal(base_path, variant_path, units):
-    """Shapes that the variant's GDS adds or removes, by GDS layer"""
+def changed_metal(base_path, variant_path, units, context_layers=()):
+    """Shapes that the variant's GDS adds or removes, and its shapes on the
+    context layers, by GDS layer"""
     shapes = {}
+    context = {}
     base = db.Layout()
     base.read(base_path)
     variant = db.Layout()
     variant.read(variant_path)
+    scale = db.ICplxTrans(variant.dbu * units)
     for info in variant.layer_infos():
         if info.datatype != 0:
             continue
@@ -60,9 +63,15 @@ def changed_metal(base_path, variant_path, units):
         old = db.Region() if base_layer is None else db.Region(base.top_cell().begin_shapes_rec(base_layer))
         difference = new ^ old
         if not difference.is_empty():
-            scale = db.ICplxTrans(variant.dbu * units)
             shapes[info.layer] = difference.transformed(scale)
-    return shapes
+        if info.layer in context_layers:
+            context[info.layer] = new.transformed(scale)
+    return shapes, context
+
+
+# Colours of the changed metal by GDS layer, M4 to M8 and their cuts
+LAYER_COLOURS = {40: 0x30c0ff, 45: 0xffffff, 50: 0x40ff40, 55: 0xffffff, 60: 0xff40ff, 65: 0xffffff,
+                 70: 0xffa020, 75: 0xffffff, 80: 0xffd000, 85: 0xff3030}
 
 
 def main():
@@ -72,6 +81,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--diff", nargs=2, metavar=("BASE_GDS", "VARIANT_GDS"),
                         help="draw the metal that the variant changes, around the change")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw this window in um, with the changed metal coloured by layer")
+    parser.add_argument("--context", nargs="*", type=int, default=[],
+                        help="GDS layers of the variant drawn in outline under the changed metal")
     arguments = parser.parse_args()
     sizes = read_sizes(arguments.lef)
     units, die, components = read_components(arguments.def_path)
@@ -81,6 +94,9 @@ def main():
     layout.dbu = 1.0 / units
     top = layout.create_cell("axum_sch")
     kinds = ["die", "cell", "macro", "spare", "metal"]
+    if arguments.window:
+        kinds += [f"context{layer}" for layer in arguments.context]
+        kinds += [f"metal{layer}" for layer in sorted(LAYER_COLOURS)]
     layers = {kind: layout.layer(index, 0) for index, kind in enumerate(kinds)}
     top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
     groups = {}
@@ -103,12 +119,18 @@ def main():
     window = None
     if arguments.diff:
         changed = db.Box()
-        for region in changed_metal(*arguments.diff, units).values():
-            top.shapes(layers["metal"]).insert(region)
+        shapes, context = changed_metal(*arguments.diff, units, arguments.context if arguments.window else ())
+        for layer, region in shapes.items():
+            kind = f"metal{layer}" if arguments.window and f"metal{layer}" in layers else "metal"
+            top.shapes(layers[kind]).insert(region)
             changed += region.bbox()
+        for layer, region in context.items():
+            top.shapes(layers[f"context{layer}"]).insert(region)
         margin = round(3 * units)
         window = changed.enlarged(margin, margin)
         print(f"Changed metal within {changed.to_dtype(1 / units)} um")
+        if arguments.window:
+            window = db.DBox(*arguments.window).to_itype(1 / units)
     else:
         margin = round(0.8 * units)
         for box in groups.values():
@@ -119,6 +141,11 @@ def main():
     view.show_layout(layout, False)
     colours = {"die": (0xffffff, 1), "cell": (0x707070, 0), "macro": (0x4070ff, 1), "spare": (0xff3030, 0),
                "metal": (0xffd000, 0)}
+    for kind in kinds:
+        if kind.startswith("context"):
+            colours[kind] = (0x909090, 1)
+        elif kind.startswith("metal") and kind != "metal":
+            colours[kind] = (LAYER_COLOURS[int(kind[5:])], 0)
     view.clear_layers()
     for kind, (colour, pattern) in colours.items():
         node = lay.LayerPropertiesNode()

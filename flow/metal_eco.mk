@@ -2,15 +2,20 @@
 
 # A change folder holds change.tcl and, for a change of function, rtl.patch
 # against the project's sources. The variant takes the folder's name.
+# The grid change starts from the grade's base-layer layout and gives the
+# grade's released layout. Every other change starts from that release.
 CHANGE ?= tests/cases/status_core_reset
-METAL_ECO_VARIANT = $(notdir $(patsubst %/,%,$(CHANGE)))
+CHANGE_NAME       = $(notdir $(patsubst %/,%,$(CHANGE)))
+GRID_CHANGE_RUN   = $(filter $(notdir $(GRID_CHANGE)),$(CHANGE_NAME))
+METAL_ECO_VARIANT = $(VARIANT_PREFIX)$(CHANGE_NAME)
+METAL_ECO_START   = $(if $(GRID_CHANGE_RUN),$(FLOW_RESULTS),$(RELEASE_RESULTS))
 METAL_ECO_DIR     = build/metal_eco/$(METAL_ECO_VARIANT)
 METAL_ECO_WORK    = $(FLOW_ROOT)/$(METAL_ECO_DIR)
 METAL_ECO_SOURCE  = $(METAL_ECO_DIR)/source
 METAL_ECO_SYNTH   = $(METAL_ECO_DIR)/synth
 METAL_ECO_RESULTS = $(call flow_folder,results,$(METAL_ECO_VARIANT))
 METAL_ECO_REPORT  = $(call flow_folder,reports,$(METAL_ECO_VARIANT))/metal_eco.rpt
-METAL_ECO_VIEWS   = $(FLOW_ROOT)/build/views_$(METAL_ECO_VARIANT)
+METAL_ECO_VIEWS   = $(if $(GRID_CHANGE_RUN),$(VIEW_DIR),$(FLOW_ROOT)/build/views_$(METAL_ECO_VARIANT))
 METAL_ECO_FINAL   = $(addprefix $(METAL_ECO_RESULTS)/6_final.,odb def v gds)
 METAL_ECO_CORNERS = slow fast
 
@@ -25,14 +30,34 @@ METAL_ECO_FILES = METAL_ECO_WORK=$(METAL_ECO_EDIT) METAL_ECO_CHANGES=$(METAL_ECO
 
 # The variant must not take the released layout's name
 metal_eco_change:
-	@test -n "$(CHANGE)" -a -f "$(CHANGE)/change.tcl" -a "$(METAL_ECO_VARIANT)" != base \
-	  || { echo "metal_eco: CHANGE must name a folder with change.tcl, such as tests/cases/NAME, not base"; exit 1; }
-	@test "$(GRADE)" = 800 || { echo "metal_eco: a metal-only change is made on the 800 MHz grade's masks"; exit 1; }
+	@test -n "$(CHANGE)" -a -f "$(CHANGE)/change.tcl" -a "$(METAL_ECO_VARIANT)" != "$(GRADE_VARIANT)" \
+	  || { echo "metal_eco: CHANGE must name a folder with change.tcl, such as tests/cases/NAME, not $(GRADE_VARIANT)"; exit 1; }
+	@test -n "$(GRID_CHANGE_RUN)" -o "$(GRADE)" = 800 \
+	  || { echo "metal_eco: a functional change is made on the 800 MHz grade's masks"; exit 1; }
 
-metal_eco: metal_eco_change $(METAL_ECO_DIR)/design.json $(METAL_ECO_RESULTS)/6_1_fill.odb \
-    $(METAL_ECO_SYNTH)/axum_sch.v $(call view_files,$(METAL_ECO_VIEWS)) $(METAL_ECO_REPORT)
+# A change of function brings its own RTL and netlist, the grid change
+# keeps the release's
+METAL_ECO_DESIGN = $(if $(GRID_CHANGE_RUN),,$(METAL_ECO_DIR)/design.json $(METAL_ECO_SYNTH)/axum_sch.v)
+
+metal_eco: metal_eco_change $(METAL_ECO_DESIGN) $(METAL_ECO_RESULTS)/6_1_fill.odb \
+    $(call view_files,$(METAL_ECO_VIEWS)) $(METAL_ECO_REPORT)
 	@echo "metal_eco: variant $(METAL_ECO_VARIANT) in $(METAL_ECO_RESULTS), views in $(METAL_ECO_VIEWS)"
 	@cat $(METAL_ECO_REPORT)
+
+# Released layout of the grade, made by the grid change
+.PHONY: release_layout
+
+release_layout:
+	$(MAKE) --no-print-directory metal_eco CHANGE=$(GRID_CHANGE)
+
+ifeq ($(GRID_CHANGE_RUN),)
+$(RELEASE_FINAL) &: $(FINAL_FILES) $(GRID_CHANGE)/change.tcl $(METAL_ECO_SCRIPTS)
+	$(MAKE) --no-print-directory metal_eco_final CHANGE=$(GRID_CHANGE)
+endif
+
+.PHONY: metal_eco_final
+
+metal_eco_final: $(METAL_ECO_FINAL)
 
 # Copy the sources and apply the change's patch to the copy
 # The copy's design.json names its files from the project's root, as
@@ -53,13 +78,13 @@ $(METAL_ECO_SYNTH)/axum_sch.v: $(METAL_ECO_DIR)/design.json $(SYNTH_INPUTS)
 # Each step stops the stage on a fault: the guard on the base layers, a net
 # left without a driver, routing violations, or a short or open in the
 # spliced design.
-$(METAL_ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def \
+$(METAL_ECO_RESULTS)/6_1_fill.odb: $(METAL_ECO_START)/6_final.odb $(METAL_ECO_START)/6_final.def \
     $(CHANGE)/change.tcl $(METAL_ECO_SCRIPTS)
 	rm -rf $(METAL_ECO_EDIT) $(METAL_ECO_RESULTS)
 	mkdir -p $(METAL_ECO_EDIT) $(METAL_ECO_RESULTS)
-	@echo "metal_eco: editing $(FLOW_RESULTS)/6_final.odb with $(CHANGE)/change.tcl"
+	@echo "metal_eco: editing $(METAL_ECO_START)/6_final.odb with $(CHANGE)/change.tcl"
 	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_edit.tcl \
-	  RUN_LOG_NAME_STEM=metal_eco_edit $(METAL_ECO_FILES) METAL_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb \
+	  RUN_LOG_NAME_STEM=metal_eco_edit $(METAL_ECO_FILES) METAL_ECO_INPUT=$(METAL_ECO_START)/6_final.odb \
 	  METAL_ECO_CHANGE=$(abspath $(CHANGE))/change.tcl
 	@echo "metal_eco: routing the changed nets"
 	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_route.tcl \
@@ -67,15 +92,18 @@ $(METAL_ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6
 	@echo "metal_eco: checking the spliced design"
 	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_database.tcl \
 	  RUN_LOG_NAME_STEM=metal_eco_database $(METAL_ECO_FILES) METAL_ECO_OUTPUT_ODB=$@
-	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_ECO_RESULTS)/5_route.sdc
+	cp $(METAL_ECO_START)/5_route.sdc $(METAL_ECO_RESULTS)/5_route.sdc
 
 # Final database, DEF, netlist, parasitics and GDS of the variant
 $(METAL_ECO_FINAL) &: $(METAL_ECO_RESULTS)/6_1_fill.odb
 	$(call finish_variant,$(METAL_ECO_VARIANT))
 
 # Hand-off views of the variant
+# The grid change's views are the grade's own, which the layout stages write.
+ifeq ($(GRID_CHANGE_RUN),)
 $(call view_files,$(METAL_ECO_VIEWS)) &: $(METAL_ECO_FINAL) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	$(call write_views,$(METAL_ECO_VARIANT),$(METAL_ECO_VIEWS))
+endif
 
 # Time the released and the changed layout, one corner a session, and report
 $(METAL_ECO_REPORT): ECO_WORK = $(METAL_ECO_WORK)/timing
@@ -87,11 +115,11 @@ $(METAL_ECO_REPORT): $(METAL_ECO_FINAL) $(FLOW_ROOT)/flow/eco_timing.tcl $(FLOW_
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK) $(dir $@)
 	@echo "metal_eco: timing and clocks of the released and the changed layout"
-	$(call eco_timing,$(FLOW_RESULTS)/6_final.odb,before,$(METAL_ECO_VARIANT))
+	$(call eco_timing,$(METAL_ECO_START)/6_final.odb,before,$(METAL_ECO_VARIANT))
 	$(call eco_timing,$(METAL_ECO_RESULTS)/6_final.odb,after,$(METAL_ECO_VARIANT))
-	$(call clock_reports,$(FLOW_RESULTS)/6_final.odb,before,$(ECO_WORK)/clocks.rpt,$(METAL_ECO_CORNERS),$(METAL_ECO_VARIANT))
+	$(call clock_reports,$(METAL_ECO_START)/6_final.odb,before,$(ECO_WORK)/clocks.rpt,$(METAL_ECO_CORNERS),$(METAL_ECO_VARIANT))
 	$(call clock_reports,$(METAL_ECO_RESULTS)/6_final.odb,after,$(ECO_WORK)/clocks.rpt,$(METAL_ECO_CORNERS),$(METAL_ECO_VARIANT))
-	tclsh $(FLOW_ROOT)/flow/metal_eco_report.tcl $(METAL_ECO_EDIT) $(ECO_WORK) $(FLOW_RESULTS)/6_final.def \
+	tclsh $(FLOW_ROOT)/flow/metal_eco_report.tcl $(METAL_ECO_EDIT) $(ECO_WORK) $(METAL_ECO_START)/6_final.def \
 	  $(METAL_ECO_RESULTS)/6_final.def "$(METAL_ECO_CORNERS)" $@
 
 # The stage must refuse an edit that adds or resizes a cell
@@ -117,7 +145,7 @@ metal_eco_image: $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png
 
 $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png: $(METAL_ECO_FINAL) $(FLOW_ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py --def $(METAL_ECO_RESULTS)/6_final.def --image $@ \
-	  --lef $(IMAGE_LEFS) --diff $(FLOW_RESULTS)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
+	  --lef $(IMAGE_LEFS) --diff $(METAL_ECO_START)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
 
 # The variant's views checked against one another and against its layout
 .PHONY: metal_eco_views_check
@@ -135,3 +163,27 @@ metal_eco_reset_check: metal_eco
 	$(MAKE) --no-print-directory reset_check CHECK_DIR=$(BUILD)/checks_metal_eco \
 	  RESET_RTL="$$(sed -n '/"files"/,/]/p' $(METAL_ECO_DIR)/design.json | grep -o '$(METAL_ECO_SOURCE)/rtl/[^"]*' | tr '\n' ' ')" \
 	  RESET_NETLIST=$(METAL_ECO_RESULTS)/6_final.v
+
+# Global-route demand of the grid change
+# The grade's placed and clocked design is routed globally without and with
+# the change's supply shapes, and the guides' density over each macro and in
+# front of its pin face is compared.
+GRID_DEMAND_DIR = $(FLOW_ROOT)/build/grid_demand$(GRADE_SUFFIX)
+GUIDE_DENSITY = python3 $(FLOW_ROOT)/scripts/guide_density.py --def $(FLOW_RESULTS)/6_final.def \
+  --macro-size 6080 16800 --gcell 570 --pitch M2=39 M3=36 M4=48 M5=48 M6=64 M7=64
+
+.PHONY: grid_demand
+
+grid_demand: $(FLOW_RESULTS)/4_cts.odb $(GRID_CHANGE)/change.tcl $(FLOW_ROOT)/flow/grid_demand.tcl \
+    $(FLOW_ROOT)/scripts/guide_density.py
+	mkdir -p $(GRID_DEMAND_DIR)
+	for case in without with; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grid_demand.tcl RUN_LOG_NAME_STEM=grid_demand_$$case \
+	    GRID_DEMAND_ODB=$(FLOW_RESULTS)/4_cts.odb GRID_DEMAND_GUIDES=$(GRID_DEMAND_DIR)/$$case.guide \
+	    GRID_DEMAND_CONGESTION=$(GRID_DEMAND_DIR)/$$case.congestion.rpt \
+	    GRID_DEMAND_CHANGE=$$([ $$case = with ] && echo $(FLOW_ROOT)/$(GRID_CHANGE)/change.tcl) || exit 1; \
+	  grep -h -E 'Total +[0-9]+|Tightest' $(FLOW_LOGS)/grid_demand_$$case.log | tee $(GRID_DEMAND_DIR)/$$case.txt; \
+	  $(GUIDE_DENSITY) --guides $(GRID_DEMAND_DIR)/$$case.guide | tee -a $(GRID_DEMAND_DIR)/$$case.txt; \
+	  $(GUIDE_DENSITY) --guides $(GRID_DEMAND_DIR)/$$case.guide --over | sed 's/guide_density: /guide_density over: /' \
+	    | tee -a $(GRID_DEMAND_DIR)/$$case.txt; \
+	done

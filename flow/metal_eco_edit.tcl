@@ -230,8 +230,32 @@ proc eco_new_net { name } {
   return $net
 }
 
+# Give every shape of the supply nets' special wiring, as a sorted list
+proc supply_shapes { block } {
+  set shapes {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] || [lsearch -exact { POWER GROUND } [$net getSigType]] < 0 } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          set layer [[$box getTechLayer] getName]
+        } elseif { [$box getTechVia] != "NULL" } {
+          set layer [[$box getTechVia] getName]
+        } else {
+          set layer [[$box getBlockVia] getName]
+        }
+        lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
 # Apply the change
 set ::eco_cells_before [cell_states $block 1]
+set ::eco_supply_before [supply_shapes $block]
 puts "ECO: sourcing $::env(METAL_ECO_CHANGE)"
 source $::env(METAL_ECO_CHANGE)
 set block [ord::get_db_block]
@@ -274,6 +298,133 @@ if { [llength $faults] > 0 } {
 }
 puts "ECO: guard passed, [dict size $cells_after] instances keep their masters and places"
 
+# Refuse a change that removes or moves supply wiring
+# A grid change may only add shapes, so the released grid stays as it is.
+set supply_after [supply_shapes $block]
+set removed_shapes {}
+set added_shapes {}
+set index 0
+foreach shape $supply_after {
+  while { $index < [llength $::eco_supply_before] && [lindex $::eco_supply_before $index] < $shape } {
+    lappend removed_shapes [lindex $::eco_supply_before $index]
+    incr index
+  }
+  if { $index < [llength $::eco_supply_before] && [lindex $::eco_supply_before $index] == $shape } {
+    incr index
+  } else {
+    lappend added_shapes $shape
+  }
+}
+lappend removed_shapes {*}[lrange $::eco_supply_before $index end]
+if { [llength $removed_shapes] > 0 } {
+  puts "FAIL metal_eco_guard: the edit removes or moves [llength $removed_shapes] supply shapes, such as\
+    [join [lrange $removed_shapes 0 2] {, }]"
+  exit 1
+}
+puts "ECO: [llength $added_shapes] supply shapes added, every released supply shape kept"
+
+# Give the boxes that a special or wire shape covers, as {layer x0 y0 x1 y1}
+# A via gives one box on each of its layers.
+proc shape_boxes { shape via } {
+  if { $via == "NULL" } {
+    return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  set origin_x [expr { [$shape xMin] - [[$via getBBox] xMin] }]
+  set origin_y [expr { [$shape yMin] - [[$via getBBox] yMin] }]
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] [expr { [$box xMin] + $origin_x }] \
+      [expr { [$box yMin] + $origin_y }] [expr { [$box xMax] + $origin_x }] [expr { [$box yMax] + $origin_y }]]
+  }
+  return $boxes
+}
+
+# Find the signal nets whose wires the new supply shapes displace
+# Every new box is widened by 0.15 um and kept in 2 um buckets, and every
+# wire and via of the signal nets is tested against the boxes of its layer.
+# The margin is twice the spacing that the router keeps beside wide metal
+# (0.072 um on M6), so that the nets on the tracks next to a displaced wire
+# are rerouted too. With the spacing alone, the router found no room for
+# some displaced wires between the held ones.
+set displaced {}
+if { [llength $added_shapes] > 0 } {
+  set margin [expr { round(0.15 * [$block getDbUnitsPerMicron]) }]
+  set bucket [expr { 2 * [$block getDbUnitsPerMicron] }]
+  array set new_boxes {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set key [list [$net getName] [expr { [$box isVia] ? ([$box getTechVia] != "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]) : [[$box getTechLayer] getName] }] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if { [lsearch -sorted -exact $added_shapes $key] < 0 } {
+          continue
+        }
+        if { [$box isVia] } {
+          set via [expr { [$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+        } else {
+          set via "NULL"
+        }
+        foreach item [shape_boxes $box $via] {
+          lassign $item layer x0 y0 x1 y1
+          set wide [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
+          for { set i [expr { [lindex $wide 0] / $bucket }] } { $i <= [lindex $wide 2] / $bucket } { incr i } {
+            for { set j [expr { [lindex $wide 1] / $bucket }] } { $j <= [lindex $wide 3] / $bucket } { incr j } {
+              lappend new_boxes($layer,$i,$j) $wide
+            }
+          }
+        }
+      }
+    }
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [set wire [$net getWire]] == "NULL" } {
+      continue
+    }
+    set hit 0
+    $shapes begin $wire
+    while { !$hit && [$shapes next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+      } else {
+        set via "NULL"
+      }
+      foreach item [shape_boxes $shape $via] {
+        lassign $item layer x0 y0 x1 y1
+        for { set i [expr { $x0 / $bucket }] } { !$hit && $i <= $x1 / $bucket } { incr i } {
+          for { set j [expr { $y0 / $bucket }] } { !$hit && $j <= $y1 / $bucket } { incr j } {
+            if { ![info exists new_boxes($layer,$i,$j)] } {
+              continue
+            }
+            foreach wide $new_boxes($layer,$i,$j) {
+              lassign $wide wx0 wy0 wx1 wy1
+              if { $x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1 } {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if { $hit } {
+          break
+        }
+      }
+    }
+    if { $hit } {
+      lappend displaced [$net getName]
+      eco_record_net $net
+    }
+  }
+  puts "ECO: [llength $displaced] signal nets have wires within reach of the new supply shapes"
+}
+
 # Check the changed nets and the pins of the touched cells
 # Every changed net that has loads has exactly one driver. A net that the
 # edit left with no pin is removed.
@@ -315,8 +466,8 @@ foreach name [dict keys $::eco_insts] {
 if { [llength $faults] > 0 } {
   eco_fail [join $faults {; }]
 }
-if { [dict size $::eco_nets] == 0 } {
-  eco_fail "the change script changes no net"
+if { [dict size $::eco_nets] == 0 && [llength $added_shapes] == 0 } {
+  eco_fail "the change script changes no net and adds no supply shape"
 }
 
 # Write the edited design and what the edit did
@@ -330,6 +481,17 @@ dict for { name lengths } $::eco_nets {
 }
 foreach name $::eco_cleared_nets {
   puts $output [list cleared $name]
+}
+foreach name { VDD VSS } {
+  set count 0
+  foreach shape $added_shapes {
+    if { [lindex $shape 0] == $name } {
+      incr count
+    }
+  }
+  if { $count > 0 } {
+    puts $output [list supply $name $count]
+  }
 }
 close $output
 
@@ -346,4 +508,4 @@ foreach net [$block getNets] {
   }
 }
 close $output
-puts "ECO: [llength $::eco_spares] spares taken, [dict size $::eco_nets] nets changed"
+puts "ECO: [llength $::eco_spares] spares taken, [dict size $::eco_nets] nets changed, [llength $added_shapes] supply shapes added"

@@ -14,6 +14,7 @@ set spares {}
 set nets [dict create]
 set removed {}
 set cleared {}
+set supply [dict create]
 set input [open [file join $edit_dir changes.txt]]
 foreach line [split [read $input] "\n"] {
   switch -- [lindex $line 0] {
@@ -27,6 +28,7 @@ foreach line [split [read $input] "\n"] {
       }
     }
     cleared { lappend cleared [lindex $line 1] }
+    supply { dict set supply [lindex $line 1] [lindex $line 2] }
     "" {}
     default { fail "unexpected line in changes.txt: $line" }
   }
@@ -84,15 +86,45 @@ proc read_def_parts { path } {
 # Compare the changed layout with the released one
 # Outside the changed nets, every line of the DEF must be as released: cells,
 # pins, supply wiring and every other net's wiring.
+# A grid change may add vias and supply shapes and nothing else there:
+# every released line must stand in the same order, and each added line
+# must lie in the VIAS or SPECIALNETS section. The counts of vias and the
+# ends of the supply nets' entries move with the added lines.
 lassign [read_def_parts $released_def] released_rest released_nets
 lassign [read_def_parts $changed_def] changed_rest changed_nets
-if { $released_rest != $changed_rest } {
-  set line 0
-  while { [lindex $released_rest $line] == [lindex $changed_rest $line] } {
-    incr line
+proc grid_line { line } {
+  return [regsub {\s*;\s*$} [regsub {^VIAS [0-9]+ ;$} $line {VIAS ;}] {}]
+}
+set added_lines 0
+if { [dict size $supply] == 0 } {
+  if { $released_rest != $changed_rest } {
+    set line 0
+    while { [lindex $released_rest $line] == [lindex $changed_rest $line] } {
+      incr line
+    }
+    fail "the DEF differs outside the nets, first at '[lindex $released_rest $line]'\
+      against '[lindex $changed_rest $line]'"
   }
-  fail "the DEF differs outside the nets, first at '[lindex $released_rest $line]'\
-    against '[lindex $changed_rest $line]'"
+} else {
+  set index 0
+  set section ""
+  foreach line $changed_rest {
+    if { [regexp {^(VIAS|SPECIALNETS) [0-9]+ ;} $line -> name] } {
+      set section $name
+    } elseif { [regexp {^END (VIAS|SPECIALNETS)$} $line] } {
+      set section ""
+    }
+    if { $index < [llength $released_rest] && [grid_line $line] == [grid_line [lindex $released_rest $index]] } {
+      incr index
+    } elseif { $section != "" } {
+      incr added_lines
+    } else {
+      fail "the DEF differs outside the nets and the supply wiring, at '$line'"
+    }
+  }
+  if { $index < [llength $released_rest] } {
+    fail "the changed DEF lacks the released line '[lindex $released_rest $index]'"
+  }
 }
 set rewired {}
 set kept 0
@@ -158,7 +190,13 @@ foreach name [dict keys $nets] {
     [expr { [lsearch -exact $removed $name] >= 0 ? ", removed" : "" }]]
 }
 puts $output "Wiring that differs from the release: [llength $rewired] nets, all of them changed by the edit"
-puts $output "Wiring as released, byte for byte: $kept nets, with every cell, pin and supply wire"
+if { [dict size $supply] == 0 } {
+  puts $output "Wiring as released, byte for byte: $kept nets, with every cell, pin and supply wire"
+} else {
+  puts $output "Wiring as released, byte for byte: $kept nets, with every cell and pin"
+  puts $output "Supply shapes added: [join [lmap { name count } $supply { list $name $count }] {, }]\
+    ($added_lines DEF lines); every released supply shape and via stands as it was"
+}
 
 puts $output "\nWire of the changed nets by layer (um)"
 puts $output [format "  %-6s %9s %9s" layer before after]

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--gcell", type=int, required=True)
     parser.add_argument("--pitch", nargs="+", required=True, metavar="LAYER=DBU")
     parser.add_argument("--band", type=int, default=3, help="gcells in front of each west face")
+    parser.add_argument("--over", action="store_true", help="count the gcells over each macro instead")
     arguments = parser.parse_args()
     pitches = {entry.split("=")[0]: int(entry.split("=")[1]) for entry in arguments.pitch}
     gcell = arguments.gcell
@@ -68,7 +69,11 @@ def main():
         row = "north" if y == rows[0] else "south"
         column = sorted(entry[2] for entry in macros if entry[3] == y).index(x) + 1
         face = x // gcell
-        cells = [(gx, gy) for gx in range(face - arguments.band, face) for gy in range(y // gcell, (y + height) // gcell)]
+        if arguments.over:
+            columns = range((x + gcell - 1) // gcell, (x + width) // gcell)
+        else:
+            columns = range(face - arguments.band, face)
+        cells = [(gx, gy) for gx in columns for gy in range(y // gcell, (y + height) // gcell)]
         figures = []
         for layer in pitches:
             densities = [count[(gx, gy, layer)] / tracks[layer] for gx, gy in cells]
