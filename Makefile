@@ -142,14 +142,15 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of both grades' routed layouts, then the project's own checks
+# Whole sign-off of both grades' released layouts, then the project's own checks
 # Every step runs, and the target fails if any of them failed. The metal-only
-# variant is made on the 800 MHz grade, whose masks it changes.
+# proof case is made on the 800 MHz grade's released masks.
 SIGNOFF_STEPS_800 = release_def_check release_def_check_case check_placed checks check_cases wire_cap_check \
   stage_slack_check clock_report clock_report_case eco_case views_check views_check_case \
+  lef_match_base supply_current_check supply_current_check_case \
   metal_eco_case metal_eco_views_check metal_eco_signoff metal_eco_reset_check
-SIGNOFF_STEPS_937 = check_placed checks wire_cap_check stage_slack_check clock_report views_check \
-  lef_match lef_match_case
+SIGNOFF_STEPS_937 = release_def_check release_def_check_case check_placed checks wire_cap_check stage_slack_check clock_report views_check \
+  lef_match lef_match_case lef_match_base supply_current_check
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -162,18 +163,19 @@ signoff:
 	done; \
 	exit $$status
 
-grade_signoff: final views $(GRADE_DESIGN)
+grade_signoff: release_layout views $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for step in $(SIGNOFF_STEPS_$(GRADE)); do \
-	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) CLOCK_ODB=$(RELEASE_RESULTS)/6_final.odb \
 	    || { echo "signoff: $$step of grade $(GRADE) failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# The 800 MHz grade's final DEF must stay the release 1.1 layout byte for byte
-RELEASE_DEF ?= $(BASE_RESULTS)/6_final.def
-RELEASE_DEF_RECORD = flow/release_1_1_def.sha256
+# Each grade's base-layer layout must stay its release byte for byte: the
+# 800 MHz grade's that of release 1.1, the 937.5 MHz grade's that of 1.2
+RELEASE_DEF ?= $(FLOW_RESULTS)/6_final.def
+RELEASE_DEF_RECORD = $(if $(filter 937,$(GRADE)),flow/release_1_2_937_def.sha256,flow/release_1_1_def.sha256)
 
 .PHONY: release_def_check release_def_check_case
 
@@ -184,20 +186,20 @@ release_def_check:
 	if [ -n "$$recorded" ] && [ "$$recorded" = "$$built" ]; then \
 	  echo "PASS release_def_check: sha256 $$built"; \
 	else \
-	  echo "FAIL release_def_check: sha256 $$built, release 1.1 has $$recorded"; exit 1; \
+	  echo "FAIL release_def_check: sha256 $$built, $(RELEASE_DEF_RECORD) has $$recorded"; exit 1; \
 	fi
 
 # The check must fail on a copy of the DEF with one cell placed elsewhere
-RELEASE_DEF_CASE = $(BUILD)/release_def_case/6_final.def
+RELEASE_DEF_CASE = $(BUILD)/release_def_case$(GRADE_SUFFIX)/6_final.def
 
 release_def_check_case:
 	@mkdir -p $(dir $(RELEASE_DEF_CASE))
 	awk '!moved && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&0"); moved = 1 } { print }' \
 	  $(RELEASE_DEF) > $(RELEASE_DEF_CASE)
 	@if $(MAKE) --no-print-directory release_def_check RELEASE_DEF=$(RELEASE_DEF_CASE) \
-	    > $(BUILD)/release_def_check_case.log 2>&1; then \
+	    > $(BUILD)/release_def_check_case$(GRADE_SUFFIX).log 2>&1; then \
 	  echo "FAIL release_def_check_case: the check passed a changed layout"; exit 1; \
 	fi
-	@grep -q '^FAIL release_def_check: sha256' $(BUILD)/release_def_check_case.log \
-	  || { echo "FAIL release_def_check_case: the check failed for another reason"; cat $(BUILD)/release_def_check_case.log; exit 1; }
+	@grep -q '^FAIL release_def_check: sha256' $(BUILD)/release_def_check_case$(GRADE_SUFFIX).log \
+	  || { echo "FAIL release_def_check_case: the check failed for another reason"; cat $(BUILD)/release_def_check_case$(GRADE_SUFFIX).log; exit 1; }
 	@echo "PASS release_def_check_case"

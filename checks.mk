@@ -11,9 +11,9 @@ SLVT_LIMIT_PCT ?= 28
 
 # Inputs, the newest netlist of each kind
 newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
-STITCHED_NETLIST = $(or $(call newest,$(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/3_place.v),$(FLOW_RESULTS)/3_place.v)
+STITCHED_NETLIST = $(or $(call newest,$(RELEASE_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/3_place.v),$(FLOW_RESULTS)/3_place.v)
 RESET_RTL ?= $(RTL_FILES)
-RESET_NETLIST ?= $(call newest,$(FLOW_RESULTS)/6_final.v $(SYNTH_DIR)/axum_sch.v)
+RESET_NETLIST ?= $(call newest,$(RELEASE_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.v $(SYNTH_DIR)/axum_sch.v)
 SCAN_NETLIST ?= $(STITCHED_NETLIST)
 SCAN_ORDER ?= $(FLOW_RESULTS)/scan_chains.txt
 SLVT_DESIGN ?= $(STITCHED_NETLIST)
@@ -99,7 +99,7 @@ slvt_check_case:
 STA ?= sta
 VIEWS_CHECK_DIR = $(CHECK_DIR)/views
 VIEWS_INPUT ?= $(VIEW_DIR)
-VIEWS_LAYOUT ?= $(FLOW_RESULTS)/6_final.def
+VIEWS_LAYOUT ?= $(RELEASE_RESULTS)/6_final.def
 VIEWS_TIMERS = opensta pnr
 VIEWS_TIMER_opensta = $(STA) -no_splash -exit
 VIEWS_TIMER_pnr = $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -177,9 +177,54 @@ lef_match:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,lef_match,$(LEF_MATCH),$(CHECK_DIR)/lef_match.log)
 
+# Abstract of the grade against the one of its base-layer layout, which
+# release 1.2 handed off: a metal-only change keeps outline, pins and
+# obstructions
+.PHONY: lef_match_base
+
+lef_match_base: $(BASE_LEF) $(VIEW_DIR)/axum_sch.lef
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,lef_match,tclsh scripts/lef_match.tcl -reference $(BASE_LEF) -candidate $(VIEW_DIR)/axum_sch.lef,$(CHECK_DIR)/lef_match_base.log)
+
 # The check must fail on a copy of the reference with one pin moved
 lef_match_case: override LEF_CANDIDATE = $(CASE_DIR)/lef_moved_pin.lef
 lef_match_case:
 	mkdir -p $(CASE_DIR)
 	tclsh tests/cases/lef_match_moved_pin.tcl $(LEF_REFERENCE) $(LEF_CANDIDATE)
 	@$(call check_case,lef_match,$(LEF_MATCH),dispatch_valid\[0\])
+
+# Supply current view, the current that each stack draws from M9
+# The chip's grid analysis models the block's M9 straps and takes the block's
+# load at the tops of its stacks, from the sign-off run of the grade.
+SIGNOFF_RUN ?= build/signoff/$(LEVEL)
+SUPPLY_VIEW ?= $(VIEW_DIR)/axum_sch.supply_current.csv
+SUPPLY_GRADE_800 = 800MHz
+SUPPLY_GRADE_937 = 937.5MHz
+# Nominal supply of the kit, at which sign-off solves the drop, and which the
+# view's header must state
+SUPPLY_VOLTS ?= 0.7
+# The current report's four significant digits bound its sum to 0.05%, and
+# one macro row's stack carries about 1% of a net.
+SUPPLY_TOLERANCE_PCT ?= 0.1
+SUPPLY_CHECK_VIEW ?= $(SUPPLY_VIEW)
+SUPPLY_VIEW_WRITE = tclsh scripts/supply_current_view.tcl -run $(SIGNOFF_RUN) -grade $(SUPPLY_GRADE_$(GRADE)) \
+  -output $(SUPPLY_VIEW)
+SUPPLY_CHECK = tclsh scripts/supply_current_check.tcl -view $(SUPPLY_CHECK_VIEW) -report $(SIGNOFF_RUN)/report.json \
+  -volts $(SUPPLY_VOLTS) -tolerance_pct $(SUPPLY_TOLERANCE_PCT)
+
+.PHONY: supply_current_view supply_current_check supply_current_check_case
+
+# The view is written anew each time, because SIGNOFF_RUN may name another run
+supply_current_view:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,supply_current_view,$(SUPPLY_VIEW_WRITE),$(CHECK_DIR)/supply_current_view.log)
+
+supply_current_check: supply_current_view
+	@$(call check_run,supply_current_check,$(SUPPLY_CHECK),$(CHECK_DIR)/supply_current_check.log)
+
+# The check must fail on a copy of the view without the largest VSS stack
+supply_current_check_case: override SUPPLY_CHECK_VIEW = $(CASE_DIR)/supply_current_drop_stack.csv
+supply_current_check_case: supply_current_view
+	mkdir -p $(CASE_DIR)
+	tclsh tests/cases/supply_current_drop_stack.tcl $(SUPPLY_VIEW) $(SUPPLY_CHECK_VIEW)
+	@$(call check_case,supply_current_check,$(SUPPLY_CHECK),VSS total -[0-9.]+% from the power figure)

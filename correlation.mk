@@ -5,6 +5,8 @@ include tools/correlation_tools.mk
 # Runs compared, and where the comparison goes
 CORR_DIR      ?= $(BUILD)/corr$(GRADE_SUFFIX)
 CORR_RESULTS  ?= $(FLOW_RESULTS)
+# Released layout, which sign-off extracts and times
+CORR_FINAL    ?= $(if $(filter $(FLOW_RESULTS),$(CORR_RESULTS)),$(RELEASE_RESULTS),$(CORR_RESULTS))
 CORR_SIGNOFF  ?= $(CORR_DIR)/signoff
 CORR_LAYER_RC ?= $(FLOW_LAYER_RC)
 CORR_WORK     ?= $(CORR_DIR)/estimates
@@ -14,7 +16,7 @@ CORR_SIGNOFF_FLAGS ?=
 
 CORR_REPORT = $(CORR_SIGNOFF)/report.json
 CORR_SPEF   = $(CORR_SIGNOFF)/parasitics/SS.spef
-CORR_LAYOUT = $(CORR_RESULTS)/6_final.def
+CORR_LAYOUT = $(CORR_FINAL)/6_final.def
 CORR_ROUTED = $(CORR_DIR)/wire/routed.tsv
 
 # Targets of the specification
@@ -41,7 +43,7 @@ $(CORR_REPORT) $(CORR_SPEF) &: $(CORR_LAYOUT) $(GRADE_DESIGN)
 	test -f $(CORR_REPORT) && test -f $(CORR_SPEF)
 
 # Routed wire by net and layer
-$(CORR_ROUTED): $(CORR_RESULTS)/6_final.odb scripts/routed_wires.tcl
+$(CORR_ROUTED): $(CORR_FINAL)/6_final.odb scripts/routed_wires.tcl
 	@mkdir -p $(@D)
 	@echo "corr: routed wire of $< into $@"
 	ROUTED_ODB=$< ROUTED_TABLE=$@ $(CORR_PNR) scripts/routed_wires.tcl > $(@D)/routed_wires.log 2>&1 \

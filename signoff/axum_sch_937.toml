@@ -7,10 +7,11 @@ def = "build/flow/results/asap7/axum_sch/$layout/6_final.def"
 gds = "build/flow/results/asap7/axum_sch/$layout/6_final.gds"
 
 # Sources of the bench and the macro model, and the flow variant signed off
-# -D layout=base times the 800 MHz layout at this grade's constraints.
+# -D layout=base times the 800 MHz layout at this grade's constraints, where
+# the frozen check does not apply.
 [vars]
 source = "."
-layout = "grade_937"
+layout = "grade_937_supply_stacks"
 
 [[mode]]
 name = "func"
@@ -53,3 +54,9 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Release 1.3 adds the supply stacks to release 1.2's layout with metal and vias
+[frozen]
+start = "build/flow/results/asap7/axum_sch/grade_937/6_final.def"
+keep = ["base_layers", "placement", "pins", "outline"]
+reason = "the supply stacks are a metal-only change of the released layout"

@@ -14,6 +14,6 @@ source = "build/metal_eco/$change/source"
 
 # A metal-only change keeps every cell in its place
 [frozen]
-start = "build/flow/results/asap7/axum_sch/base/6_final.def"
+start = "build/flow/results/asap7/axum_sch/supply_stacks/6_final.def"
 keep = ["base_layers", "placement", "pins", "outline"]
 reason = "the change is made with spare cells, metal and vias alone"
