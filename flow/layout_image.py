@@ -145,7 +145,7 @@ def main():
         if kind.startswith("context"):
             colours[kind] = (0x909090, 1)
         elif kind.startswith("metal") and kind != "metal":
-            colours[kind] = (LAYER_COLOURS[int(kind[5:])], 0)
+            colours[kind] = (LAYER_COLOURS[int(kind[5:])], 1 if kind == "metal80" else 0)
     view.clear_layers()
     for kind, (colour, pattern) in colours.items():
         node = lay.LayerPropertiesNode()
@@ -153,7 +153,7 @@ def main():
         node.frame_color = colour
         node.fill_color = colour
         node.dither_pattern = pattern
-        node.width = 2 if kind in ("spare", "die") else 1
+        node.width = 2 if kind in ("spare", "die", "metal80") else 1
         view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#000000")
     view.max_hier()

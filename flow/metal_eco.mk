@@ -143,9 +143,13 @@ metal_eco_signoff: metal_eco
 
 metal_eco_image: $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png
 
+# The grid change is drawn over the north-west macro's centre, each layer
+# in a colour of its own, with the M9 straps in outline.
+METAL_ECO_WINDOW = $(if $(GRID_CHANGE_RUN),--window 73.6 63.4 81.6 68.8 --context 90)
+
 $(FLOW_ROOT)/runs/metal_eco_$(METAL_ECO_VARIANT).png: $(METAL_ECO_FINAL) $(FLOW_ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py --def $(METAL_ECO_RESULTS)/6_final.def --image $@ \
-	  --lef $(IMAGE_LEFS) --diff $(METAL_ECO_START)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
+	  --lef $(IMAGE_LEFS) --diff $(METAL_ECO_START)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_WINDOW)
 
 # The variant's views checked against one another and against its layout
 .PHONY: metal_eco_views_check
