@@ -1,40 +1,17 @@
-# Supply stacks at the macros' centre lines (release 1.3)
-#
-# Every payload macro's M4 supply row gets a second path to M9: a via stack
-# from V4 to V7 beside the macro's centre line, where the analysis draws the
-# macro's current, and a short M8 piece on the row that carries the stack's
-# current to the M9 strap of the row's own net above the macro, with an
-# array of V8 cuts under that strap. Nothing else changes: the straps, the
-# existing stacks, the pins and the cells stay as released.
-#
-# Each shape is found from the macro's own supply pins and the M9 straps
-# above it. The script adds special wiring of VDD and VSS only; the
-# metal-only stage then reroutes the signal wires that the new metal
-# displaces.
-#
-# Geometry (nm), each stack centred on its row:
-#   V4   one row of 4 cuts of 24 x 24 on the 96 nm row, at x = +-57, +-171
-#   M5   388 x 54           V5  one row of 4 cuts of 24 x 32
-#   M6   396 x 54           V6  one row of 4 cuts of 32 x 32
-#   M7   374 x 282          V7  3 rows of 4 cuts of 32 x 32, at y = 0, +-114
-#   M8   the piece, 288 high, from the stack over the whole width of the strap
-#   V8   cuts of 40 x 40 on a 114 pitch in 3 rows, under the strap, clear
-#        of the existing stack's cuts
-# The landings keep the widths of the kit's own four-column stack in x (M5
-# under 0.48 um and M7 under 0.64 um across). M6 keeps its height too, so
-# the new stacks block the same horizontal tracks as the stacks under the
-# straps, and the wires that cross the macros on M6 keep their room. Only
-# M7, which runs north to south, grows in y for a larger V7 array.
+# Supply stacks at the macros' centre lines
+
+# The change adds special wiring of VDD and VSS alone, found from each
+# macro's own supply pins and the M9 straps above it. The metal-only stage
+# reroutes the signal wires that it displaces.
 
 set stack_block [ord::get_db_block]
 set stack_tech [[ord::get_db] getTech]
 set stack_dbu [$stack_block getDbUnitsPerMicron]
 
-# Distance of a stack's centre from the row's centre line, towards the
-# row's own strap, in nm. The VDD and VSS stacks of neighbouring rows then
-# sit on either side of the centre line, so that the VDD and VSS M8 pieces
-# never run side by side: the rule deck wants 1 um between an M8 edge of
-# 1 um or more and any other M8.
+# Place each stack 300 nm from the row's centre line towards the row's own
+# strap. The VDD and VSS stacks of neighbouring rows then sit on either side
+# of the centre line, so that no VDD and VSS M8 pieces run side by side on
+# neighbouring rows.
 set stack_offset 300
 set piece_half 144
 set v8_pitch 114
@@ -75,6 +52,12 @@ proc cut_boxes { layer xs ys half_x half_y } {
   return $boxes
 }
 
+# Stack vias, in nm about the stack's centre on its row
+# The landings keep the kit stack's four cut columns and widths, under
+# 0.48 um on M5 and 0.64 um on M7. M5 and M6 keep its height too, so the new
+# stacks take the same horizontal tracks as the stacks under the straps and
+# leave the wires that cross the macros on M6 their room. M7 runs north to
+# south and grows to 282 nm for three rows of V7 cuts.
 set columns { -171 -57 57 171 }
 set stack_vias [list \
   [stack_via axum_stack_v45 [list {M4 -194 -48 194 48} {*}[cut_boxes V4 $columns {0} 12 12] {M5 -194 -27 194 27}]] \
@@ -194,7 +177,7 @@ foreach inst [payload_macros] {
       foreach box $other_m8 {
         if { [boxes_overlap $piece $box [stack_nm 1000]] && [lindex $box 0] < [lindex $piece 2] \
             && [lindex $box 2] > [lindex $piece 0] } {
-          lappend stack_faults "[$inst getName] $net_name piece at y [expr { $y / double($stack_dbu) }] runs within 1 um of $other_m8 M8 at $box"
+          lappend stack_faults "[$inst getName] $net_name piece at y [expr { $y / double($stack_dbu) }] runs within 1 um of the other net's M8 at $box"
           break
         }
       }
