@@ -336,3 +336,66 @@ new period, and the interface specification.
      - A make target for the grade that ``make signoff`` does not run would leave one level out of the run that signs the design off.
      - ``make signoff`` builds and signs off both grades and the metal-only variant.
      - run ``release-1.2``
+
+Sixth review: the block's share of the rail drop
+------------------------------------------------
+
+Release 1.3 gives the block 1.5% of each rail at both grades and the chip's
+grid the other 1.5%. The review worked the plan's supply share and macro
+stacks through release 1.2's drop analysis, its current report at the worst
+node, the macro's Liberty and abstract, and the rule deck.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R51
+     - serious
+     - Sizing the change on 0.90 mA a row counts 6.9 mW for each macro, where the requirements assume 2.5 mW; the rest is the Liberty's clock-pin power, which sign-off adds to the specified figure.
+     - The specification states sign-off's accounting with the power report's figures for each macro, the block signs off on it, and the integration notes give the drop under it and, as an estimate from the same run's row currents, with the specified power alone.
+     - sign-off ``power`` (figure ``macro_power_mw``) and ``ir`` of both levels, run ``release-1.3``; specification, Power grid
+   * - R52
+     - serious
+     - Sign-off holds every M9 point at the pin voltage, so the current along the block's own M9 and M8 would be counted by neither level if the chip's share ran "to the M9 straps".
+     - The levels meet at the stack tops, the chip models the block's M9 as part of its top layer, and the hand-off gains a supply current view with each stack's current and place per grade and net.
+     - ``make supply_current_check`` and its case at both grades, run ``release-1.3``
+   * - R53
+     - serious
+     - Straps on M5 and M6 over the macros break the layer plan, and no stack under the fixed M9 strap joins a row's far end; a far-end draw sees at least 3.6 um of 96 nm M4.
+     - No strap on M5 to M7; M8 pieces over the macros stay short and centred on a row of their own net; the centre-line draw is the analysis model, and the specification works the far-end case by hand (about 22.6 ohm, 3.4% at 937.5 MHz).
+     - placed-design check ``supply_layers``, sign-off ``drc`` and ``grid``, run ``release-1.3``; specification, Power grid
+   * - R54
+     - serious
+     - A base-layer revision of both grades would move the spare groups, reorder the chains and throw away both grades' masks and the metal-only reference.
+     - Release 1.3 is a metal-only change of each grade's released layout, through the metal-only stage.
+     - sign-off ``frozen`` of both levels against their releases, ``make release_def_check`` at both grades, run ``release-1.3``
+   * - R55
+     - minor
+     - A second four-column stack under the same strap alone gives about 10.8 ohm a row, 1.6% at 937.5 MHz.
+     - The new stack stands beside the centre line and reaches the strap over an M8 piece, with a larger V7 array and V8 cuts across the strap.
+     - sign-off ``ir`` of level ``axum_sch_937`` (7.6 ohm a row), record Supply stacks at the macros' centre lines
+   * - R56
+     - minor
+     - Supply metal over the macros changes the coupling of the nets that cross them, so the wire-capacitance figures move.
+     - The correlation checks run on the new layouts, and the RC fit is not changed.
+     - ``make wire_cap_check`` at both grades, run ``release-1.3``
+   * - R57
+     - minor
+     - Pin-face demand compared with release 1.2's report means little after a new placement.
+     - The placement is release 1.2's, so the comparison holds.
+     - ``make grid_demand`` (global routes of the same placement without and with the stacks), record Supply stacks at the macros' centre lines
+   * - R58
+     - minor
+     - A pending row could hide the tightened drop of one grade while the notes promise the chip 1.5%.
+     - The integration notes give each grade's measured share from the release run.
+     - integration notes, Supply, run ``release-1.3``
+   * - R59
+     - minor
+     - The 937.5 MHz grade had no metal-only change.
+     - The grid change is its first, through the same stage.
+     - ``make GRADE=937 metal_eco``, sign-off ``frozen`` of level ``axum_sch_937``, run ``release-1.3``

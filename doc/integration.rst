@@ -13,10 +13,11 @@ The block comes in two speed grades of the same RTL in the same die. The
 800 MHz grade serves the processor with LPDDR5-6400 memory, and the
 937.5 MHz grade the one with LPDDR5X-7500, whose core clock is 1.0667 ns.
 Both grades have the same outline, pins, supply straps, payload macro
-places and scan chains, so the core sees one abstract, and ``make
-lef_match GRADE=937`` shows the two LEF files equal shape by shape. The
-cells under them differ, so take the GDS, netlist, SPEF and timing models
-of the grade that your product uses.
+places, supply stacks and scan chains, so the core sees one abstract.
+``make lef_match GRADE=937`` shows the two LEF files equal shape by shape,
+and ``make lef_match_base`` at each grade shows each equal to the abstract
+of release 1.2. The cells under them differ, so take the GDS, netlist, SPEF,
+timing models and supply current view of the grade that your product uses.
 
 ==================================== ======================== ========================
 Item                                 800 MHz                  937.5 MHz
@@ -25,15 +26,16 @@ Sign-off level                       ``axum_sch``             ``axum_sch_937``
 Views                                ``make views``,          ``make views GRADE=937``,
                                      build/views              build/views_937
 ``clk`` and ``reg_clk``              1.25 and 2.5 ns          1.0667 and 2.1333 ns
-Setup at SS, hold at FF              +69.3 ps, +12.6 ps       +70.6 ps, +14.6 ps
+Setup at SS, hold at FF              +58.3 ps, +12.0 ps       +54.2 ps, +14.3 ps
 SLVT and LVT share of instances      0.81%, 6.12%             6.58%, 12.55%
-Power over the workload              63.1 mW                  74.1 mW
+Power over the workload              63.2 mW                  74.2 mW
 Leakage at TT                        1.037 mW                 1.052 mW
-Static drop, each macro at           2.31% at 2.5 mW          2.70% at 2.93 mW
-Chip grid's share of the 3% rail     0.69%                    0.30%
+Static drop, worst rail              0.98%                    1.15%
+Block's and chip grid's share        1.5% and 1.5%            1.5% and 1.5%
+Each macro counted at                6.93 mW                  8.11 mW
 ==================================== ======================== ========================
 
-The figures come from run ``release-1.2``. The drop and power figures are
+The figures come from run ``release-1.3``. The drop and power figures are
 estimates, because they rest on the power assumed for each payload macro,
 and sign-off prices leakage at TT, where the macros' typical view gives
 most of it. At the slow corner leakage is about seven times higher.
@@ -63,21 +65,61 @@ Supply
 
 The block's supply pins are its M9 straps: VDD and VSS pairs of 1.2 um
 straps running north to south at a 5.54 um pitch over the whole height.
-ASAP7's metal stack ends at M9 under the pad layer, so connect the chip
-grid to these straps from the pads or bumps above, through V9, at the
-grid's own pitch. Under M9, narrow M8 straps on the rails join the M9
-straps at every crossing of their own net, so the two layers form one
-mesh that spreads the current between your feed points.
+ASAP7's metal stack ends at M9 under the pad layer, so your bumps land on
+these straps, through V9, at the chip grid's own pitch. Under M9, narrow M8
+straps on the rails join the M9 straps at every crossing of their own net,
+so the two layers form one mesh that spreads the current between your feed
+points.
 
-The block's static drop is 2.31% at sign-off for the 800 MHz grade and
-2.70% for the 937.5 MHz grade (run ``release-1.2``), with every M9 strap
-held at the pin voltage and 2.5 or 2.93 mW counted for each payload macro.
-Those figures are estimates, because the macro's power is an assumption and
-not a characterized value. The 3% rail budget is shared between the levels,
-so the chip grid may drop at most the rest up to the straps: 0.69% of each
-rail for the 800 MHz grade and 0.30% for the 937.5 MHz grade. The worst
-node lies on a payload macro's M4 supply rows, so the block's figure follows
-the macros' power and not the placement of the cells.
+The 3% rail budget is shared evenly. The block takes at most 1.5% of each
+rail at both grades, from the tops of its via stacks down to its cells and
+macro rows, and your grid takes the other 1.5%, from the bumps down to the
+same stack tops. Sign-off holds every point of every M9 strap at the pin
+voltage, so the block's figure leaves out the current along its own M9
+straps. Model the block's M9 straps as part of your top layer, and load
+them at the stack tops with the supply current view below.
+
+===================================== ============ ============
+Static drop, worst rail               800 MHz      937.5 MHz
+===================================== ============ ============
+Block, measured (VSS)                 0.98%        1.15%
+Block, measured (VDD)                 0.93%        1.08%
+Block's share                         1.5%         1.5%
+Chip grid's share, bumps to the       1.5%         1.5%
+block's stack tops
+Block, specified macro power alone    0.62%        0.72%
+(estimate)
+===================================== ============ ============
+
+The measured figures come from run ``release-1.3``. The last row scales the
+macro rows' drop to the specified macro power alone from the same run's row
+currents, and a cell rail then sets the block's worst node.
+
+The worst node of both grades lies on a payload macro's M4 supply row, so
+the block's figure follows the macros' power and not the placement of the
+cells. Sign-off counts each macro at 6.93 mW (800 MHz) and 8.11 mW
+(937.5 MHz): the specified 2.5 or 2.93 mW plus the 4.30 or 5.05 mW that the
+macro's Liberty view gives its two clock pins and 0.13 mW of leakage. The
+block's power figure, with which you size your grid, includes that
+accounting. With the specified power alone the macro rows would drop less,
+as the table's estimate shows. The macro's abstract does not say where the
+macro draws its current, and the analysis draws it at the macro's centre
+line. A draw at a row's far end would reach about 2.9% at 800 MHz and 3.4%
+at 937.5 MHz (a hand estimate in the specification's section Power grid).
+
+Supply current view
+~~~~~~~~~~~~~~~~~~~
+
+``make supply_current_view`` writes build/views/axum_sch.supply_current.csv
+(``GRADE=937``: build/views_937) from the grade's sign-off run. Each line
+is one stack top: the net, the stack's place on its M9 strap in um, the
+strap's x range, the number of V8 vias that the solver models in it and the
+current it draws from M9 in mA. Cuts that lie along one strap within 0.6 um
+of each other form one stack, so a macro row's two paths under its strap
+count as one. A header gives the supply voltage, each net's total and the
+sign-off power it comes from. Attach each line as a current sink at its
+place on the strap in your grid analysis. ``make supply_current_check``
+compares each net's total with the sign-off power over 0.7 V, within 0.1%.
 
 Clocks
 ------

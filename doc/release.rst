@@ -4,6 +4,108 @@ Releases
 Each release is named by the commit that its release run built from a
 clean checkout. The repository holds no tags.
 
+Release 1.3
+-----------
+
+Release 1.3 gives the block 1.5% of each rail, the plan's even share of the
+requirements' 3%, at both grades. The payload macros' M4 supply rows each
+gain a via stack beside the macro's centre line and an M8 piece with V8
+cuts to their own M9 strap. The change is metal and vias alone, made by the
+metal-only stage on each grade's released layout: release 1.1's for the
+800 MHz grade and release 1.2's for the 937.5 MHz grade, whose first
+metal-only change it is. Cells, placement, pins, outline, spare groups,
+scan chains and the abstract are those of release 1.2. The release run
+``release-1.3`` built both grades and the proof case from a clean checkout
+of commit b444a49 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
+
+The design is not signed off. The sign-off command passes every check on
+both grades and on the proof case, with each grade's drop within the
+block's 1.5%. Two of the project's own checks miss and stand in the
+pending list: the per-net wire-capacitance correlation on both grades, and
+the stage-slack window at 937.5 MHz, where global routing now reads 1.9 ps
+over sign-off because the grid change costs the rerouted nets slack after
+every stage.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* changes/supply_stacks is a grid change: 176 stacks from V4 to V7,
+  176 M8 pieces and 4,400 V8 cuts, found from each macro's pins and the
+  straps above it. ``make metal_eco`` makes it at either grade, finds the
+  signal wires that the new shapes displace and reroutes them with every
+  other net held (352 nets at 800 MHz, 337 at 937.5 MHz). Both levels sign
+  off the new layouts with the frozen check against their releases, and
+  ``make release_def_check`` holds each grade's base-layer DEF to its
+  release checksum.
+* The proof case of the metal-only stage starts from the 800 MHz grade's
+  new layout, the masks that a next fix is made against.
+* ``make supply_current_view`` writes, for each grade and net, the current
+  that each stack draws from M9 with its place, from the sign-off run's
+  current report, and ``make supply_current_check`` compares its total
+  with the sign-off power over the supply voltage. ``make lef_match_base``
+  compares each grade's abstract with release 1.2's.
+* ``make grid_demand`` routes the grade's placement globally without and
+  with a grid change, to judge the change before any reroute.
+* The specification states sign-off's power accounting for each macro, the
+  supply share and where the levels meet, the per-row resistance that the
+  share needs, and a hand estimate of a draw at a row's far end. Records
+  trace why hold repair pads the macros' read pins at 937.5 MHz and why
+  placement repair overshoots its margin there.
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================= ====================== ======================
+Figure                            800 MHz                937.5 MHz
+================================= ====================== ======================
+Static drop, VSS and VDD          0.98%, 0.93%           1.15%, 1.08%
+Worst row, centre line to M9      7.6 ohm                7.6 ohm
+Setup, func, SS and FF            +58.3 ps, +445.9 ps    +54.2 ps, +256.5 ps
+Hold, worst (FF)                  +12.0 ps               +14.3 ps
+Clock skew on clk                 17.0 ps                16.0 ps
+Power, workload window            63.2 mW                74.2 mW
+Macro power counted by sign-off   6.93 mW a macro        8.11 mW a macro
+Leakage at TT                     1.037 mW               1.052 mW
+Nets rerouted by the grid change  352                    337
+Frozen check against the release  pass                   pass
+Supply current view against the   +0.001%                +0.005%
+power figure, worst net
+Stage slack less margin, under    7.2, 6.0, 7.8 ps       5.6, 8.7 ps, and 1.9 ps
+sign-off                                                 over (miss)
+Wire capacitance, total           -0.86%                 -0.46%
+Long nets within 15%              82.7% (limit 90%)      82.3% (limit 90%)
+Proof case, sign-off              SIGNOFF PASS, 12 nets  \-
+                                  rerouted
+================================= ====================== ======================
+
+The release run took 39 minutes with eight threads for both grades and
+the proof case. Drop, power and leakage are estimates, because they rest
+on sign-off's accounting of each payload macro and on the macro's
+typical-only view.
+
+What is open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The per-net wire-capacitance correlation misses its target on both
+  grades, for the reasons given under release 1.0, with the RC fit
+  unchanged.
+* At 937.5 MHz global routing reads 1.9 ps over sign-off, outside the
+  stage-slack window. The tree and global-routing margins could rise to 30
+  and 20 ps without changing a cell, but they stay as released with the
+  layouts they built.
+* Mutant 93 survives at a release, as in release 1.0.
+* A macro that draws its current at a row's far end would see about 2.9%
+  (800 MHz) and 3.4% (937.5 MHz), a hand estimate. The macro's abstract
+  does not say where it draws, and sign-off draws at the centre line.
+* The global route with the stacks leaves five gcell edges one track over
+  on M6 at the west macros' VSS stacks. The detailed reroute closes there,
+  but a further change over those macros would first run short of room.
+* At 937.5 MHz, hold repair pads the macros' read pins, which do not need
+  it, and costs them about 75 ps of setup. The fix is for the next
+  base-layer revision.
+* Drop and power rest on the macro's typical-only view and the specified
+  power, as before.
+
 Release 1.2
 -----------
 

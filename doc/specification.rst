@@ -260,18 +260,111 @@ stacks. So each M8 strap is 0.288 um wide and centred on a rail of its own
 net, which keeps 0.086 um to the M8 landing pads of the other net's stacks
 on the next rails (the rule asks 0.04 um below 0.5 um of width). The VSS
 strap lies 5 rails above the VDD strap, and the pair repeats every 20 rows
-(5.4 um), near the M9 pitch, so that the two layers form a square mesh. M8
-stops 1 um short of each macro and never crosses one, and each piece in a
-channel between macros crosses that channel's M9 pair. At each crossing of
-its own net, M8 joins M9 through two rows of V8 cuts on a 0.114 um pitch,
-less the cuts that would come closer than 0.057 um to the stack's own cuts.
+(5.4 um), near the M9 pitch, so that the two layers form a square mesh. The
+core's M8 straps stop 1 um short of each macro and never cross one, and
+each piece in a channel between macros crosses that channel's M9 pair. At
+each crossing of its own net, M8 joins M9 through two rows of V8 cuts on a
+0.114 um pitch, less the cuts that would come closer than 0.057 um to the
+stack's own cuts.
 
-The sign-off analysis feeds every M9 strap at the pin voltage. The M8
-straps join their rails only where M9 already joins them, so they carry no
-current in that analysis, and the drop it reports comes from the stacks and
-the rails. The M8/M9 mesh spreads the current of a chip grid that feeds the
-M9 straps at its own pitch. The static drop stays within 3% of each rail
-with 2.5 mW counted for each macro.
+Over a macro, M8 carries only the pieces of the supply stacks described
+below. Each piece is 0.288 um high, centred on a supply row of its own net,
+and runs from the stack beside the macro's centre line over the whole width
+of that net's M9 strap. It never reaches the other net's strap, so it keeps
+clear of that net's landings on the neighbouring rows, and no VDD and VSS
+pieces run side by side.
+
+Macro supply rows
+~~~~~~~~~~~~~~~~~
+
+Each payload macro has eleven M4 supply rows of each net, 96 nm wide,
+across its whole width. Each row reaches M9 along two paths, which the grid
+scripts find from the macro's own pin shapes and the straps above it.
+
+* A stack of four cut columns at a 0.114 um pitch from V4 to M9, centred
+  under the row's own strap (flow/pdn.tcl). The strap's centre lies 1.2 um
+  from the macro's centre line, and the stack's nearest column 1.03 um.
+* A stack from V4 to V7 beside the centre line, 0.3 um towards the row's
+  own strap, and an M8 piece with V8 cuts in three rows under the strap
+  (changes/supply_stacks/change.tcl, added in release 1.3 as a metal-only
+  change). V4, V5 and V6 have one row of four cuts, because V4 sits on the
+  96 nm row and because taller M5 and M6 landings would take horizontal
+  tracks from the wires that cross the macros on M6. V7 has three rows.
+
+The landings keep the kit stack's width, under 0.48 um on M5 and under
+0.64 um on M7, which are the widest that the rule deck allows.
+
+Drop and the supply share
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the supply 3% of drop. The block takes at most 1.5%
+of each rail (10.5 mV of 0.70 V) at both grades, and the chip's grid the
+other 1.5%. The two levels meet at the tops of the block's stacks. The
+sign-off analysis feeds every point of every M9 strap at the pin voltage,
+so the block's figure runs from the stack tops down to the cells and the
+macro rows, and neither the M9 straps nor the M8 mesh carry current in it.
+ASAP7's stack ends at M9, so the chip's bumps land on the block's own M9
+straps, and the chip's analysis models those straps as part of its own top
+layer. The block's supply current view gives, for each grade and net, the
+current that each stack draws from M9 and its place (section Supply in the
+integration notes).
+
+Sign-off adds the specified power of each payload macro (2.5 mW at
+800 MHz, 2.93 mW at 937.5 MHz) to what the macro's Liberty view states,
+and the view gives the two clock pins 1.345 pJ an edge. Sign-off's power
+report per macro reads:
+
+============================ ========= ==========
+Part of each macro's power   800 MHz   937.5 MHz
+============================ ========= ==========
+Specified                    2.500 mW  2.930 mW
+Two clock pins, from Liberty 4.304 mW  5.047 mW
+Leakage, from Liberty        0.129 mW  0.129 mW
+Data pins, by activity       0 to      0 to
+                             0.009 mW  0.010 mW
+Total                        6.93 mW   8.11 mW
+============================ ========= ==========
+
+The block signs off on that accounting, and its power figure, with which
+the chip sizes its grid, includes it. The solver draws a macro's current on
+its supply rows at the macro's centre line, one eleventh of it on each row
+of a net: 0.90 mA at 800 MHz and 1.05 mA at 937.5 MHz. The share of 10.5 mV
+then allows a row's path from the centre line to M9 at most 11.7 ohm at
+800 MHz and 10.0 ohm at 937.5 MHz. The stacks aim at 8 ohm, 1.2% at
+937.5 MHz, to leave room. The released row reads 7.6 ohm in sign-off's
+current report (record Supply stacks at the macros' centre lines):
+1.5 ohm of M4 to the new stack, then the new stack and its M8 piece (10 ohm,
+0.64 mA) in parallel with 0.73 um more of M4 and the stack under the strap
+(15.5 ohm, 0.41 mA).
+
+Sign-off's drop of the release (run ``release-1.3``), with the worst
+cell rail node beside it. The last two rows are estimates that scale the
+macro rows' drop to the specified power alone (2.5 of 6.93 mW, 2.93 of
+8.11 mW), from the same run's row currents. The cells' currents are as
+counted, so a cell rail would then set the block's worst node.
+
+=================================== ================= =================
+Figure                              800 MHz           937.5 MHz
+=================================== ================= =================
+Worst node, VSS (a macro row)       0.98% (6.86 mV)   1.15% (8.02 mV)
+Worst node, VDD (a macro row)       0.93% (6.49 mV)   1.08% (7.59 mV)
+Worst cell rail node, VSS           0.62% (4.36 mV)   0.72% (5.05 mV)
+Macro rows with the specified       0.35%             0.41%
+power alone (estimate)
+Block with the specified power      0.62%, a cell     0.72%, a cell
+alone (estimate)                    rail              rail
+=================================== ================= =================
+
+The macro's abstract does not say where the macro draws its current. A
+draw at a row's far end, the end away from the row's own strap, sees
+3.24 um of M4 to the new stack (16.5 ohm) and then the 6.1 ohm from that
+stack's node to M9 that the solver reads, about 22.6 ohm in all. That gives
+20.3 mV (2.9%) at 800 MHz and 23.8 mV (3.4%) at 937.5 MHz, against about
+33 ohm (4.9% at 937.5 MHz) for release 1.2's single stack. Those figures
+are worked by hand from sign-off's resistances and are not a sign-off
+result. A piece from the own strap to the far end would pass under the
+other net's strap, beside that net's landings, so only a macro view that
+states where its current is drawn can settle the case.
 
 Spare cells
 -----------
@@ -324,22 +417,43 @@ layers.
 Metal-only changes
 ------------------
 
-A metal-only change starts from the released final database and the
-changed RTL. ``make metal_eco CHANGE=DIR`` patches a copy of the sources,
-synthesizes it (the netlist that sign-off proves the result equal to), and
-sources the change's script on the released database. The script takes the
-nearest free spares by query and rewires them and the changed nets. The
-stage refuses an edit that adds, removes, moves or resizes an instance, and
+A metal-only change starts from a grade's released final database. A
+change folder holds the change's script and, for a change of function, a
+patch of the RTL. ``make metal_eco CHANGE=DIR`` patches a copy of the
+sources, synthesizes it (the netlist that sign-off proves the result equal
+to), and sources the change's script on the released database. A change of
+function takes the nearest free spares by query and rewires them and the
+changed nets, and it is made on the 800 MHz grade's masks. A grid change
+(changes/supply_stacks) adds supply shapes from V4 to M8 and keeps the
+released netlist, and ``make GRADE=937 metal_eco`` makes it on the
+937.5 MHz grade too. The stage refuses an edit that adds, removes, moves or
+resizes an instance, or that removes or moves a released supply shape, and
 fill, decap and taps stay where they are.
+
+The new supply shapes displace signal wires. The stage widens each new
+shape by 0.15 um, twice the spacing that the router keeps beside wide M6,
+and reroutes every signal net with a wire or via on the same layer inside
+it. With the spacing alone, some displaced wires found no room between the
+held ones. The grid change of release 1.3 reroutes 352 nets at 800 MHz and
+337 at 937.5 MHz.
 
 The detailed router moves neighbouring wires and clock trunks even when they
 are fixed. So the stage routes the changed nets in a session from the DEF in
 which every other net is held as special wires, splices their new wiring
-back, and fails unless the rest of the DEF is as released byte for byte. The
-result is a flow variant with its own database, GDS and views, and sign-off
-runs on it with the frozen check against the released layout (base layers,
-placement, pins and outline), equivalence with the new netlist and every
-other check.
+back, and fails unless every other net's wiring is as released byte for
+byte, and every other line of the DEF too, but for the added vias and
+supply shapes of a grid change. The result is a flow variant with its own
+database, GDS and views, and sign-off runs on it with the frozen check
+against the layout that it started from (base layers, placement, pins and
+outline), equivalence with the netlist and every other check.
+
+Release 1.3 is the grid change of each grade's base-layer layout: release
+1.1's for the 800 MHz grade and release 1.2's for the 937.5 MHz grade, each
+held to its checksum by ``make release_def_check``. It is the 937.5 MHz
+grade's first metal-only change. Its layouts are the grades' released
+layouts (flow variants supply_stacks and grade_937_supply_stacks), and the
+next change of function starts from the 800 MHz one, as the proof case
+tests/cases/status_core_reset does.
 
 Speed grade at 937.5 MHz
 ------------------------
@@ -350,8 +464,8 @@ therefore has a second speed grade, level ``axum_sch_937``, closed at
 1.0667 ns. It is the same RTL and the same synthesized netlist in the same
 die, with the same floorplan, pins, payload macro places, power grid, spare
 groups and scan structure, so the chip sees one abstract and a second set
-of timing views. The 800 MHz grade stays as released in 1.1, and a
-metal-only change is made against its masks.
+of timing views. Both grades carry the same supply stacks of release 1.3 on
+their own base layers.
 
 ======== =================================== ========== ======
 Clock    Source                              Period     Mode
@@ -388,8 +502,9 @@ shift ports            4 ns     4 ns       mode ``shift`` is the same at both
 The grade's constraints (constraints/axum_sch_937_func.sdc) are arranged
 as the 800 MHz constraints and set the period once, and every figure that
 follows the cycle is derived from it. Mode ``shift`` uses the 800 MHz
-grade's file. Each macro counts 2.93 mW in the drop analysis, the 2.5 mW of
-the 800 MHz grade scaled with the frequency.
+grade's file. Each macro's specified power is 2.93 mW, the 2.5 mW of the
+800 MHz grade scaled with the frequency, and sign-off adds the clock-pin
+power of the macro's Liberty view to it (section Power grid).
 
 The grade's flow (``make GRADE=937``, settings in flow/config_937.mk) takes
 the 800 MHz grade's floorplan database as it is and applies its own
@@ -494,14 +609,47 @@ Global routing +1.1         -11.3  0         -14.5             0
 ============== ============ ====== ========= ================= ======
 
 At the grade's clock the later repairs cost the worst endpoints more than
-the tree does: hold repair after the tree pads the paths into the macros'
+the tree does. Hold repair after the tree pads the paths into the macros'
 read enables and addresses, which meet setup by the least, with delay
-cells, and takes about 60 ps from them on average. Placement repair always
-runs and ends 44 to 81 ps over its margin, so a margin of 40 or 60 ps left
-placement at or over sign-off (runs ``937-2`` and ``937-7``). At 90 ps
-sign-off gains more than placement does and the stage reads 22.0 ps under
-it. The tree and global routing met their margins of 20 and 0 ps by far
-and did not repair.
+cells, and takes about 60 ps from them on average. The read pins do not
+need the cells: the repair also pads ends that meet its 16 ps margin
+narrowly, and the read pins are such ends, because placement repair made
+their short paths faster at this grade (record Grade 937.5 MHz, delay cells
+on the macro read pins). A hold margin of their own is the fix for the next
+base-layer revision.
+
+Placement repair always runs at this grade, because the placed worst slack
+starts 12 to 65 ps under zero, and it ends 44 to 81 ps over its margin
+whatever the margin is. The repair does not work path by path. Its first
+step sizes the whole design together, mostly by threshold voltage, and
+leaves the worst slack 42 to 70 ps over the margin at once. The later steps
+give slack back for area and leakage where paths have it to spare, so the
+stage's worst slack ends on a path that met the margin before the repair,
+such as an event counter, and not on one that was repaired. On one
+placement, margins of 60, 80, 90 and 100 ps left the stage at 113.5, 161.2,
+138.6 and 149.6 ps (run ``937-7`` and its trials). The repair's estimate
+agrees with the placed report within 1.2 ps, and no run stopped on a limit
+of steps (record Grade 937.5 MHz, placement repair over its margin). You
+therefore cannot steer the stage with its margin alone, and margins of 40
+and 60 ps left placement at or over sign-off (runs ``937-2`` and
+``937-7``). At 90 ps sign-off gains more than placement does and the stage
+reads 22.0 ps under it. The tree and global routing met their margins of
+20 and 0 ps by far and did not repair.
+
+The supply stacks of release 1.3 keep every cell in its place, so the
+stages and their margins stand at both grades. Only the rerouted nets'
+timing changes, and sign-off times it again: the worst setup slack at SS
+reads +58.3 ps at 800 MHz and +54.2 ps at 937.5 MHz, 11.0 and 16.4 ps less
+than release 1.2, and only the rerouted nets changed (run
+``release-1.3``). Every stage therefore reads nearer to sign-off than
+before: 6.0 to 7.8 ps under at 800 MHz, and at 937.5 MHz 5.6 and 8.7 ps
+under for placement and the tree and 1.9 ps over for global routing, which
+the stage-slack check fails. The tree and global routes meet their margins
+by far, so margins of 30 and 20 ps would put them about 18 ps under
+sign-off and change no cell. They stay as released, because the layouts
+are held to their releases, and the miss stands in the pending list until
+a base-layer revision derives all three margins again with the stacks in
+the floorplan.
 
 A change of the RC fit, the floorplan or the RTL needs ``make
 stage_endpoints`` on the new routed layout, to check that each stage's

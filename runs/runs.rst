@@ -39,6 +39,12 @@ Run                Commit  Stage     ENTRIES WNS   TNS    Hold WNS Overflow DRC 
 `release-1.2`_     9e9d6d5 sign-off  64      69.3  0.0    12.6     0        0   3,333
 `release-1.2`_     9e9d6d5 sign-off, 64      70.6  0.0    14.6     0        0   3,374
                            937
+`stacks-A`_        see run sign-off, 64      51.0  0.0    14.6     \-       0   3,374
+                           937
+`stacks-B`_        b9c2658 sign-off  64      58.3  0.0    12.0     \-       0   3,333
+`release-1.3`_     b444a49 sign-off  64      58.3  0.0    12.0     0        0   3,333
+`release-1.3`_     b444a49 sign-off, 64      54.2  0.0    14.3     0        0   3,374
+                           937
 ================== ======= ========= ======= ===== ====== ======== ======== === ==========
 
 Two further routed runs tried stage margins fitted to more than one run
@@ -76,6 +82,18 @@ commit and the settings it ran with. The trials ran in flow variants of
 their own with four threads, and the first of them repeated run ``937-3``
 exactly.
 
+Runs ``stacks-A`` and ``stacks-B`` are the two arrangements of the supply
+stacks of release 1.3, each a metal-only change of the released layouts
+(`stacks-A`_). The metal-only stage routes no design globally, so the
+overflow column has no figure: a global route of the 937.5 MHz grade's
+placement with the stacks left 10 gcell edges one track over with A and 5
+with B, and the detailed reroute closed with no violation in both.
+Arrangement A ran on a script that differs from the committed one in its V5
+and V6 arrays alone. Its row is the 937.5 MHz grade's sign-off, and the row
+of B the 800 MHz grade's, which run ``release-1.3`` repeats. The analyses of the 937.5 MHz grade's hold padding
+and placement repair (`hold-padding-937`_, `place-repair-937`_) read the
+databases and logs of run ``937-8`` and its trials.
+
 The RTL is frozen at commit a1b453d (`RTL freeze`_).
 
 .. _RTL freeze: rtl_freeze.rst
@@ -105,3 +123,8 @@ The RTL is frozen at commit a1b453d (`RTL freeze`_).
 .. _937-7: grade_937_7.rst
 .. _937-8: grade_937_8.rst
 .. _release-1.2: release_1_2.rst
+.. _stacks-A: supply_stacks.rst
+.. _stacks-B: supply_stacks.rst
+.. _release-1.3: release_1_3.rst
+.. _hold-padding-937: hold_padding_937.rst
+.. _place-repair-937: place_repair_937.rst
