@@ -185,7 +185,8 @@ flop. In functional mode the spare flops hold 0 and drive nothing but the
 chain, so they add no function, and the block's equivalence proof shows
 them constant.
 
-A metal-only change is made on the released final database. You write the
+A metal-only change is made on the released final database, which since
+release 1.3 carries the supply stacks over the macros. You write the
 RTL change and a change script that wires the nearest free spares into the
 changed logic, and ``make metal_eco CHANGE=DIR`` applies it with no cell
 added, removed, moved or resized, routes the changed nets with every other
@@ -208,16 +209,19 @@ cells are RVT, like the 800 MHz grade's, while the paths around them close
 with LVT and SLVT cells, so a fix on a path that meets the grade's clock
 with little slack (the tag registers into the macros' reads, the selects,
 the tag broadcast and the event counters) may not meet it with spare
-gates, and serves fewer fixes there than at 800 MHz. The metal-only stage
-and its proof case run on the 800 MHz grade's masks, and ``make
-metal_eco`` refuses the other grade, because no change has been proven on
-it.
+gates, and serves fewer fixes there than at 800 MHz. The proof case of a
+functional change runs on the 800 MHz grade's masks, and ``make metal_eco``
+refuses a functional change on the other grade, because none has been
+proven there. Both grades took the supply stacks of release 1.3 as a grid
+change through the same stage, which is the 937.5 MHz grade's first
+metal-only change.
 
 Hand-off views
 --------------
 
 ``make views`` writes the 800 MHz grade's views into build/views from its
-final routed database, and ``make views GRADE=937`` the 937.5 MHz grade's
+released layout, the final routed database with the supply stacks, and
+``make views GRADE=937`` the 937.5 MHz grade's
 into build/views_937, with the same file names. The Liberty libraries of
 the second grade are named ``axum_sch_937_MODE_CORNER``. Each timing view is written in a session that loads its own
 corner alone, because with both corners loaded the fast model takes the
@@ -235,6 +239,9 @@ File                            Content
 ``axum_sch_CORNER.spef``        parasitics of the routed wires
 ``axum_sch_MODE_CORNER.lib``    timing model of mode ``func`` or ``shift``
 ``axum_sch_MODE_CORNER.sdc``    constraints of mode ``func`` or ``shift``
+``axum_sch.supply_current.csv`` the current that each stack draws from M9, from
+                                the grade's sign-off run (``make
+                                supply_current_view``, section Supply)
 =============================== =================================================
 
 The payload macro ``fakeregfile_32x46`` has only its LEF abstract in the
