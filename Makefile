@@ -94,12 +94,15 @@ synth: $(SYNTH_DIR)/axum_sch.v
 # Design description of the 937.5 MHz grade
 # It is the 800 MHz grade's, with the grade's clock for the testbench and
 # the grade's layout settings and constraints.
+GRADE_937_JSON = sed -e 's\#"period_ns": 1.25, "target_ns": 1.25\#"period_ns": 1.0667, "target_ns": 1.0667\#' \
+  -e 's\#"flow/config.mk"\#"flow/config_937.mk"\#' \
+  -e 's\#"constraints/axum_sch_func.sdc"\#"constraints/axum_sch_937_func.sdc"\#'
+GRADE_937_JSON_CHECK = grep -q '"period_ns": 1.0667' $(1) && grep -q config_937 $(1) && grep -q axum_sch_937_func $(1)
+
 build/grade_937/design.json: design.json
 	mkdir -p $(@D)
-	sed -e 's#"period_ns": 1.25, "target_ns": 1.25#"period_ns": 1.0667, "target_ns": 1.0667#' \
-	  -e 's#"flow/config.mk"#"flow/config_937.mk"#' \
-	  -e 's#"constraints/axum_sch_func.sdc"#"constraints/axum_sch_937_func.sdc"#' $< > $@
-	grep -q '"period_ns": 1.0667' $@ && grep -q config_937 $@ && grep -q axum_sch_937_func $@
+	$(GRADE_937_JSON) $< > $@
+	$(call GRADE_937_JSON_CHECK,$@)
 
 # Constraints checked against the synthesized netlist
 early: $(SYNTH_DIR)/axum_sch.v $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_DESIGN)
@@ -145,12 +148,12 @@ test:
 # Whole sign-off of both grades' released layouts, then the project's own checks
 # Every step runs, and the target fails if any of them failed. The metal-only
 # proof case is made on the 800 MHz grade's released masks.
-SIGNOFF_STEPS_800 = release_def_check release_def_check_case check_placed checks check_cases wire_cap_check \
+SIGNOFF_STEPS_800 = release_def_check release_def_check_case release_final_def_check release_final_def_check_case check_placed checks check_cases wire_cap_check \
   stage_slack_check clock_report clock_report_case eco_case views_check views_check_case \
-  lef_match_base supply_current_check supply_current_check_case \
+  lef_match_base supply_current_check supply_current_check_case supply_current_check_case_moved \
   metal_eco_case metal_eco_views_check metal_eco_signoff metal_eco_reset_check
 SIGNOFF_STEPS_937 = release_def_check release_def_check_case check_placed checks wire_cap_check stage_slack_check clock_report views_check \
-  lef_match lef_match_case lef_match_base supply_current_check
+  lef_match lef_match_case lef_match_base supply_current_check supply_current_check_case_moved
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -172,12 +175,14 @@ grade_signoff: release_layout views $(GRADE_DESIGN)
 	done; \
 	exit $$status
 
-# Each grade's base-layer layout must stay its release byte for byte: the
-# 800 MHz grade's that of release 1.1, the 937.5 MHz grade's that of 1.2
+# Each grade's layout must stay its release byte for byte: the 800 MHz
+# grade's base layers those of release 1.1 and its final layout release
+# 1.3's, the 937.5 MHz grade's layout that of release 1.4
 RELEASE_DEF ?= $(FLOW_RESULTS)/6_final.def
-RELEASE_DEF_RECORD = $(if $(filter 937,$(GRADE)),flow/release_1_2_937_def.sha256,flow/release_1_1_def.sha256)
+RELEASE_DEF_RECORD ?= $(if $(filter 937,$(GRADE)),flow/release_1_4_937_def.sha256,flow/release_1_1_def.sha256)
+RELEASE_FINAL_DEF_RECORD = flow/release_1_3_def.sha256
 
-.PHONY: release_def_check release_def_check_case
+.PHONY: release_def_check release_def_check_case release_final_def_check release_final_def_check_case
 
 release_def_check:
 	@echo "release_def_check: $(RELEASE_DEF) against $(RELEASE_DEF_RECORD)"
@@ -189,17 +194,25 @@ release_def_check:
 	  echo "FAIL release_def_check: sha256 $$built, $(RELEASE_DEF_RECORD) has $$recorded"; exit 1; \
 	fi
 
+release_final_def_check:
+	@$(MAKE) --no-print-directory release_def_check RELEASE_DEF=$(RELEASE_RESULTS)/6_final.def \
+	  RELEASE_DEF_RECORD=$(RELEASE_FINAL_DEF_RECORD)
+
 # The check must fail on a copy of the DEF with one cell placed elsewhere
-RELEASE_DEF_CASE = $(BUILD)/release_def_case$(GRADE_SUFFIX)/6_final.def
+RELEASE_DEF_CASE ?= $(BUILD)/release_def_case$(GRADE_SUFFIX)/6_final.def
 
 release_def_check_case:
 	@mkdir -p $(dir $(RELEASE_DEF_CASE))
 	awk '!moved && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&0"); moved = 1 } { print }' \
 	  $(RELEASE_DEF) > $(RELEASE_DEF_CASE)
 	@if $(MAKE) --no-print-directory release_def_check RELEASE_DEF=$(RELEASE_DEF_CASE) \
-	    > $(BUILD)/release_def_check_case$(GRADE_SUFFIX).log 2>&1; then \
+	    > $(dir $(RELEASE_DEF_CASE))check.log 2>&1; then \
 	  echo "FAIL release_def_check_case: the check passed a changed layout"; exit 1; \
 	fi
-	@grep -q '^FAIL release_def_check: sha256' $(BUILD)/release_def_check_case$(GRADE_SUFFIX).log \
-	  || { echo "FAIL release_def_check_case: the check failed for another reason"; cat $(BUILD)/release_def_check_case$(GRADE_SUFFIX).log; exit 1; }
+	@grep -q '^FAIL release_def_check: sha256' $(dir $(RELEASE_DEF_CASE))check.log \
+	  || { echo "FAIL release_def_check_case: the check failed for another reason"; cat $(dir $(RELEASE_DEF_CASE))check.log; exit 1; }
 	@echo "PASS release_def_check_case"
+
+release_final_def_check_case:
+	@$(MAKE) --no-print-directory release_def_check_case RELEASE_DEF=$(RELEASE_RESULTS)/6_final.def \
+	  RELEASE_DEF_RECORD=$(RELEASE_FINAL_DEF_RECORD) RELEASE_DEF_CASE=$(BUILD)/release_final_def_case/6_final.def

@@ -20,12 +20,14 @@ FLOW_REPORTS := $(call flow_folder,reports,$(GRADE_VARIANT))
 FLOW_LOGS    := $(call flow_folder,logs,$(GRADE_VARIANT))
 
 # Released layout of the grade
-# Release 1.3 adds supply stacks over the macros to each grade's base-layer
-# layout with metal and vias alone. The metal-only stage makes it, and the
-# sign-off level, the views and the checks read it.
+# Release 1.3 added supply stacks over the macros to the 800 MHz grade's
+# base-layer layout with metal and vias alone: the metal-only stage makes
+# it, and the sign-off level, the views and the checks read it. From release
+# 1.4 the 937.5 MHz grade's own grid file adds the same stacks in its
+# floorplan, so its flow's final layout is its release.
 GRID_CHANGE     := changes/supply_stacks
 VARIANT_PREFIX  := $(if $(filter 937,$(GRADE)),grade_937_)
-RELEASE_VARIANT := $(VARIANT_PREFIX)$(notdir $(GRID_CHANGE))
+RELEASE_VARIANT := $(if $(filter 937,$(GRADE)),$(GRADE_VARIANT),$(notdir $(GRID_CHANGE)))
 RELEASE_RESULTS := $(call flow_folder,results,$(RELEASE_VARIANT))
 RELEASE_FINAL   := $(addprefix $(RELEASE_RESULTS)/6_final.,odb def v gds)
 
@@ -58,6 +60,11 @@ ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   LAYER_PARASITICS_FILE=$(abspath $(FLOW_LAYER_RC)) \
   DONT_USE_CELLS="$$(grep -v '^\#' $(abspath $(FLOW_DONT_USE)) | tr '\n' ' ') $(FLOW_DELAY_CELLS)"
 
+# Hooks that the 937.5 MHz grade's tree and global-route stages add
+GRADE_HOOKS = $(if $(filter 937,$(GRADE)),$(addprefix $(FLOW_ROOT)/,flow/read_pin_hold.tcl flow/cts_repair_937.tcl \
+  flow/grt_prepare_937.tcl \
+  flow/grt_repair_937.tcl tools/hooks_hold.tcl))
+
 FLOOR_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl floorplan.tcl scan_swap.tcl pins.tcl \
   macros.tcl tapcell.tcl pdn.tcl pdn_finish.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl spare_cells.tcl scan_stitch.tcl place_repair.tcl)
@@ -77,18 +84,25 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DONT_USE) $(
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(ORFS) do-floorplan
 else
-# The grade takes the 800 MHz grade's floorplan as it is, with its own
-# constraints written beside it for placement
+# The grade takes the 800 MHz grade's floorplan up to its tap cells, with
+# its own constraints written beside it, and builds its grid with its own
+# grid file: the released grid script and then the supply stacks.
 $(BASE_RESULTS)/2_floorplan.odb: FORCE
 	$(MAKE) --no-print-directory GRADE=800 floorplan
 
+GRID_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl pdn.tcl pdn_finish.tcl grid_937.tcl) \
+  $(FLOW_ROOT)/$(GRID_CHANGE)/change.tcl
+
 $(FLOW_RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/2_floorplan.odb $(FLOW_SDC) $(FLOW_CONFIG) \
-    $(FLOW_ROOT)/flow/grade_floorplan.tcl
+    $(FLOW_ROOT)/flow/grade_floorplan.tcl $(GRID_SCRIPTS)
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
 	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/2_*floorplan*
+	cp $(BASE_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grade_floorplan.tcl RUN_LOG_NAME_STEM=2_grade_floorplan \
-	  GRADE_FLOORPLAN_ODB=$< GRADE_FLOORPLAN_SDC=$(FLOW_RESULTS)/2_floorplan.sdc
-	cp $< $@
+	  GRADE_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb GRADE_FLOORPLAN_SDC=$(FLOW_RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	grep -h '^Supply stacks:' $(FLOW_LOGS)/2_4_floorplan_pdn.log
 endif
 
 .PHONY: FORCE
@@ -152,7 +166,7 @@ check_placed_case: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
 
 # Clock tree from the placed database
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/,flow/common.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
-  tools/hooks_cts.tcl)
+  tools/hooks_cts.tcl) $(GRADE_HOOKS)
 
 .PHONY: cts clock_report clock_report_case
 
@@ -196,7 +210,7 @@ clock_report_case: $(FLOW_RESULTS)/3_place.odb
 # Global routing, judged before detailed routing
 # The router writes a congestion report only where gcell edges are over
 # their derated capacity, so the last report of the stage must be missing.
-ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl grt_prepare.tcl grt_repair.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,common.tcl grt_prepare.tcl grt_repair.tcl) $(GRADE_HOOKS)
 
 .PHONY: grt route stage_report
 
@@ -325,13 +339,18 @@ endef
 $(VIEW_FILES) &: $(RELEASE_FINAL) $(VIEW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	$(call write_views,$(RELEASE_VARIANT),$(VIEW_DIR))
 
-# Abstract of the base-layer layout, the one that release 1.2 handed off
-BASE_LEF := $(FLOW_ROOT)/build/views_base$(GRADE_SUFFIX)/axum_sch.lef
+# Abstract of the 800 MHz grade's base-layer layout, the one that release
+# 1.2 handed off for both grades
+BASE_LEF := $(FLOW_ROOT)/build/views_base/axum_sch.lef
 
 .PHONY: base_lef
 
 base_lef: $(BASE_LEF)
 
+ifneq ($(GRADE_VARIANT),base)
+$(BASE_LEF): FORCE
+	$(MAKE) --no-print-directory GRADE=800 base_lef
+else
 $(BASE_LEF): $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC)
 	mkdir -p $(@D) $(call flow_folder,objects,$(GRADE_VARIANT))
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_parasitics.tcl RUN_LOG_NAME_STEM=base_lef_spef \
@@ -344,6 +363,7 @@ $(BASE_LEF): $(FINAL_FILES) $(VIEW_SCRIPTS) $(FLOW_SDC)
 	  VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_SPEF=$(@D)/axum_sch_slow.spef \
 	  VIEW_MODEL_SDC=$(@D)/model_func_slow.sdc VIEW_LIBRARY=$(LEVEL)_func_slow \
 	  VIEW_LIB=$(@D)/axum_sch_func_slow.lib VIEW_LEF=$@
+endif
 
 # Route-guide density in front of each macro's west face
 # The macro's size and the track pitches are the kit's LEF figures, in dbu.

@@ -2,11 +2,12 @@
 
 # A change folder holds change.tcl and, for a change of function, rtl.patch
 # against the project's sources. The variant takes the folder's name.
-# The grid change starts from the grade's base-layer layout and gives the
-# grade's released layout. Every other change starts from that release.
+# On the 800 MHz grade the grid change starts from the base-layer layout and
+# gives the released layout. Every other change starts from the grade's
+# release, which on the 937.5 MHz grade is its flow's final layout.
 CHANGE ?= tests/cases/status_core_reset
 CHANGE_NAME       = $(notdir $(patsubst %/,%,$(CHANGE)))
-GRID_CHANGE_RUN   = $(filter $(notdir $(GRID_CHANGE)),$(CHANGE_NAME))
+GRID_CHANGE_RUN   = $(if $(filter 937,$(GRADE)),,$(filter $(notdir $(GRID_CHANGE)),$(CHANGE_NAME)))
 METAL_ECO_VARIANT = $(VARIANT_PREFIX)$(CHANGE_NAME)
 METAL_ECO_START   = $(if $(GRID_CHANGE_RUN),$(FLOW_RESULTS),$(RELEASE_RESULTS))
 METAL_ECO_DIR     = build/metal_eco/$(METAL_ECO_VARIANT)
@@ -32,8 +33,8 @@ METAL_ECO_FILES = METAL_ECO_WORK=$(METAL_ECO_EDIT) METAL_ECO_CHANGES=$(METAL_ECO
 metal_eco_change:
 	@test -n "$(CHANGE)" -a -f "$(CHANGE)/change.tcl" -a "$(METAL_ECO_VARIANT)" != "$(GRADE_VARIANT)" \
 	  || { echo "metal_eco: CHANGE must name a folder with change.tcl, such as tests/cases/NAME, not $(GRADE_VARIANT)"; exit 1; }
-	@test -n "$(GRID_CHANGE_RUN)" -o "$(GRADE)" = 800 \
-	  || { echo "metal_eco: a functional change is made on the 800 MHz grade's masks"; exit 1; }
+	@test "$(CHANGE_NAME)" != "$(notdir $(GRID_CHANGE))" -o "$(GRADE)" = 800 \
+	  || { echo "metal_eco: the 937.5 MHz grade's floorplan has the supply stacks already"; exit 1; }
 
 # A change of function brings its own RTL and netlist, the grid change
 # keeps the release's
@@ -44,15 +45,20 @@ metal_eco: metal_eco_change $(METAL_ECO_DESIGN) $(METAL_ECO_RESULTS)/6_1_fill.od
 	@echo "metal_eco: variant $(METAL_ECO_VARIANT) in $(METAL_ECO_RESULTS), views in $(METAL_ECO_VIEWS)"
 	@cat $(METAL_ECO_REPORT)
 
-# Released layout of the grade, made by the grid change
+# Released layout of the grade: the grid change's on the 800 MHz grade, the
+# flow's final layout on the 937.5 MHz grade
 .PHONY: release_layout
 
+ifeq ($(GRADE),937)
+release_layout: $(FINAL_FILES)
+else
 release_layout:
 	$(MAKE) --no-print-directory metal_eco CHANGE=$(GRID_CHANGE)
 
 ifeq ($(GRID_CHANGE_RUN),)
 $(RELEASE_FINAL) &: $(FINAL_FILES) $(GRID_CHANGE)/change.tcl $(METAL_ECO_SCRIPTS)
 	$(MAKE) --no-print-directory metal_eco_final CHANGE=$(GRID_CHANGE)
+endif
 endif
 
 .PHONY: metal_eco_final
@@ -68,7 +74,9 @@ $(METAL_ECO_DIR)/design.json: design.json $(RTL_FILES) $(wildcard $(CHANGE)/rtl.
 	cp -r rtl model tb sim $(METAL_ECO_SOURCE)
 	cp --parents design.json doc/interface.rst $(METAL_ECO_SOURCE)
 	if [ -f $(CHANGE)/rtl.patch ]; then patch -p1 -d $(METAL_ECO_SOURCE) < $(CHANGE)/rtl.patch; fi
-	sed -E 's#"((rtl|model|tb|sim|doc)/[^"]*)"#"$(METAL_ECO_SOURCE)/\1"#g' $(METAL_ECO_SOURCE)/design.json > $@
+	sed -E 's#"((rtl|model|tb|sim|doc)/[^"]*)"#"$(METAL_ECO_SOURCE)/\1"#g' $(METAL_ECO_SOURCE)/design.json \
+	  $(if $(filter 937,$(GRADE)),| $(GRADE_937_JSON)) > $@
+	$(if $(filter 937,$(GRADE)),$(call GRADE_937_JSON_CHECK,$@))
 
 # Synthesize the changed RTL, the netlist that sign-off proves the layout equal to
 $(METAL_ECO_SYNTH)/axum_sch.v: $(METAL_ECO_DIR)/design.json $(SYNTH_INPUTS)
@@ -135,7 +143,7 @@ metal_eco_case:
 
 # Whole sign-off of the variant, with the frozen check against the release
 metal_eco_signoff: metal_eco
-	signoff run signoff/axum_sch_metal_eco.toml -D change=$(METAL_ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	signoff run signoff/$(LEVEL)_metal_eco.toml -D change=$(METAL_ECO_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff_$(METAL_ECO_VARIANT)
 
 # Picture of the changed metal over the cells around the change
