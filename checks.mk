@@ -207,12 +207,16 @@ SUPPLY_VOLTS ?= 0.7
 # one macro row's stack carries about 1% of a net.
 SUPPLY_TOLERANCE_PCT ?= 0.1
 SUPPLY_CHECK_VIEW ?= $(SUPPLY_VIEW)
+# The grid's M8 rails reach M9 through the kit's own V8 via as well, which
+# the layout names but does not define
+SUPPLY_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SUPPLY_VIEW_WRITE = tclsh scripts/supply_current_view.tcl -run $(SIGNOFF_RUN) -grade $(SUPPLY_GRADE_$(GRADE)) \
   -output $(SUPPLY_VIEW)
 SUPPLY_CHECK = tclsh scripts/supply_current_check.tcl -view $(SUPPLY_CHECK_VIEW) -report $(SIGNOFF_RUN)/report.json \
-  -volts $(SUPPLY_VOLTS) -tolerance_pct $(SUPPLY_TOLERANCE_PCT)
+  -volts $(SUPPLY_VOLTS) -tolerance_pct $(SUPPLY_TOLERANCE_PCT) -layout $(RELEASE_RESULTS)/6_final.def \
+  -tech_lef $(SUPPLY_TECH_LEF)
 
-.PHONY: supply_current_view supply_current_check supply_current_check_case
+.PHONY: supply_current_view supply_current_check supply_current_check_case supply_current_check_case_moved
 
 # The view is written anew each time, because SIGNOFF_RUN may name another run
 supply_current_view:
@@ -228,3 +232,10 @@ supply_current_check_case: supply_current_view
 	mkdir -p $(CASE_DIR)
 	tclsh tests/cases/supply_current_drop_stack.tcl $(SUPPLY_VIEW) $(SUPPLY_CHECK_VIEW)
 	@$(call check_case,supply_current_check,$(SUPPLY_CHECK),VSS total -[0-9.]+% from the power figure)
+
+# The check must fail on a copy of the view with the largest VSS stack moved off its cuts
+supply_current_check_case_moved: override SUPPLY_CHECK_VIEW = $(CASE_DIR)/supply_current_move_stack.csv
+supply_current_check_case_moved: supply_current_view
+	mkdir -p $(CASE_DIR)
+	tclsh tests/cases/supply_current_move_stack.tcl $(SUPPLY_VIEW) $(SUPPLY_CHECK_VIEW)
+	@$(call check_case,supply_current_check,$(SUPPLY_CHECK),VSS stack [0-9]+ at .* without V8 cuts of its net)
