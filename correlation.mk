@@ -177,3 +177,35 @@ endpoint_families: $(CORR_REPORT) $(CORR_SPEF) $(CORR_RESULTS)/6_final.odb scrip
 	@grep -qx 'endpoint_families: end' $(CORR_WORK)/endpoint_families.log \
 	  || { echo "FAIL endpoint_families: the session stopped early"; tail -n 20 $(CORR_WORK)/endpoint_families.log; exit 1; }
 	@grep '^endpoint_families:' $(CORR_WORK)/endpoint_families.log
+
+# Setup, hold and delay cells of each macro read pin, one mode and corner a
+# session: the global-route database with the estimate that the flow's last
+# hold repair saw, and the released layout on sign-off's parasitics in both
+# modes. Each session is name:database:wires:mode:corner, where a database
+# under CORR_FINAL is named final.
+READ_PIN_DIR ?= $(CORR_WORK)/read_pins
+READ_PIN_SESSIONS = flow_func_slow:5_1_grt:global_routing:func:slow flow_func_fast:5_1_grt:global_routing:func:fast \
+  func_slow:final:spef:func:slow func_fast:final:spef:func:fast \
+  shift_slow:final:spef:shift:slow shift_fast:final:spef:shift:fast
+
+.PHONY: read_pins
+
+read_pins: $(CORR_REPORT) $(CORR_FINAL)/6_final.odb $(CORR_RESULTS)/5_1_grt.odb scripts/macro_read_paths.tcl \
+    scripts/read_pin_table.tcl
+	@mkdir -p $(READ_PIN_DIR)
+	rm -f $(READ_PIN_DIR)/*.tsv
+	@for session in $(READ_PIN_SESSIONS); do \
+	  IFS=: read label stage wires mode corner <<< "$$session"; \
+	  odb=$$([ $$stage = final ] && echo $(abspath $(CORR_FINAL))/6_final.odb || echo $(abspath $(CORR_RESULTS))/$$stage.odb); \
+	  sdc=$$([ $$mode = func ] && echo $(abspath $(FLOW_SDC)) || echo $(abspath $(FLOW_SHIFT_SDC))); \
+	  spef=$$([ $$corner = slow ] && echo $(abspath $(CORR_SIGNOFF))/parasitics/SS.spef || echo $(abspath $(CORR_SIGNOFF))/parasitics/FF.spef); \
+	  echo "read_pins: $$odb with $$wires wires in mode $$mode at the $$corner corner"; \
+	  ( $(call corr_run,scripts/macro_read_paths.tcl,read_pins_$$label) MACRO_PATHS_ODB=$$odb MACRO_PATHS_SDC=$$sdc \
+	    MACRO_PATHS_WIRES=$$wires MACRO_PATHS_CORNER=$$corner MACRO_PATHS_SPEF=$$spef \
+	    MACRO_PATHS_TABLE=$(abspath $(READ_PIN_DIR))/$$label.tsv ) > $(READ_PIN_DIR)/$$label.log 2>&1 \
+	    || { tail -n 20 $(READ_PIN_DIR)/$$label.log; exit 1; }; \
+	  grep '^macro_read_paths: wrote' $(READ_PIN_DIR)/$$label.log || { tail -n 20 $(READ_PIN_DIR)/$$label.log; exit 1; }; \
+	done
+	tclsh scripts/read_pin_table.tcl -flow flow_func_fast -reference func_fast -table $(READ_PIN_DIR)/read_pins.tsv \
+	  -sessions "$(foreach session,$(READ_PIN_SESSIONS),$(firstword $(subst :, ,$(session))) $(READ_PIN_DIR)/$(firstword $(subst :, ,$(session))).tsv)" \
+	  | tee $(READ_PIN_DIR)/read_pins.log

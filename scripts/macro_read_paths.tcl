@@ -1,6 +1,6 @@
 # Paths into the payload macros' read pins
 
-foreach name { MACRO_PATHS_ODB MACRO_PATHS_SDC MACRO_PATHS_WIRES MACRO_PATHS_TABLE HOLD_CELL_LIST } {
+foreach name { MACRO_PATHS_ODB MACRO_PATHS_SDC MACRO_PATHS_WIRES MACRO_PATHS_TABLE MACRO_PATHS_CORNER HOLD_CELL_LIST } {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "macro_read_paths: $name is not set"
     exit 1
@@ -11,24 +11,32 @@ if { $wires ni { spef global_routing placement } } {
   puts "macro_read_paths: wires '$wires' unknown"
   exit 1
 }
+set paths_corner $::env(MACRO_PATHS_CORNER)
+if { $paths_corner ni { slow fast } } {
+  puts "macro_read_paths: corner '$paths_corner' unknown"
+  exit 1
+}
 set strip [expr { [info exists ::env(MACRO_PATHS_STRIP)] && $::env(MACRO_PATHS_STRIP) == 1 }]
 if { $strip && $wires == "spef" } {
   puts "macro_read_paths: delay cells can be taken out only on estimated wires"
   exit 1
 }
 
-# Load both corners, the slow one for setup and the fast one for hold
-set ::env(CORNERS) "slow fast"
+# Load one corner a session, since with several loaded a generated clock's
+# latency mixes them
+set ::env(CORNERS) $paths_corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MACRO_PATHS_ODB)
-read_sdc $::env(MACRO_PATHS_SDC)
+# Read the mode's constraints with the tree built, as the hooks and sign-off do
+set ::clock_tree_built 1
+source $::env(MACRO_PATHS_SDC)
+set_propagated_clock [all_clocks]
 
 # Annotate the wires
 switch $wires {
   spef {
-    read_spef -corner slow $::env(MACRO_PATHS_SLOW_SPEF)
-    read_spef -corner fast $::env(MACRO_PATHS_FAST_SPEF)
+    read_spef -corner $paths_corner $::env(MACRO_PATHS_SPEF)
   }
   global_routing {
     source $::env(LAYER_PARASITICS_FILE)
@@ -39,7 +47,7 @@ switch $wires {
     estimate_parasitics -placement
   }
 }
-puts "macro_read_paths: [file tail $::env(MACRO_PATHS_ODB)] with $wires wires"
+puts "macro_read_paths: [file tail $::env(MACRO_PATHS_ODB)] with $wires wires at the $paths_corner corner"
 
 # Read the delay cells that hold repair may use
 set hold_file [open $::env(HOLD_CELL_LIST)]
@@ -151,17 +159,17 @@ proc write_path { table pin delay corner } {
   return 1
 }
 
-# Time setup at the slow corner and hold at the fast corner
+# Time setup and hold at the corner
 set table [open $::env(MACRO_PATHS_TABLE) w]
 puts $table [join { pin check corner slack_ps startpoint launch_ps capture_ps crpr_ps check_ps data_ps
   delay_cells_ps delay_cells } "\t"]
 set constant {}
 foreach pin $read_pins {
-  if { ![write_path $table $pin max slow] } {
+  if { ![write_path $table $pin max $paths_corner] } {
     lappend constant [get_full_name $pin]
     continue
   }
-  if { ![write_path $table $pin min fast] } {
+  if { ![write_path $table $pin min $paths_corner] } {
     puts "macro_read_paths: [get_full_name $pin] has a setup path and no hold path"
     exit 1
   }
