@@ -199,3 +199,36 @@ grid_demand: $(FLOW_RESULTS)/4_cts.odb $(GRID_CHANGE)/change.tcl $(FLOW_ROOT)/fl
 	  $(GUIDE_DENSITY) --guides $(GRID_DEMAND_DIR)/$$case.guide --over | sed 's/guide_density: /guide_density over: /' \
 	    | tee -a $(GRID_DEMAND_DIR)/$$case.txt; \
 	done
+
+# Trial of another supply arrangement of the 937.5 MHz grade
+# The grade's clocked placement is routed globally without and with the
+# trial's shapes, and sign-off's power and drop read the released layout
+# without and with them. The trial's DEF keeps the released signal wires
+# under the new shapes, which the drop analysis does not read.
+GRID_TRIAL        ?= $(FLOW_ROOT)/flow/grid_937_far_end.tcl
+GRID_TRIAL_DIR    = $(FLOW_ROOT)/build/grid_trial$(GRADE_SUFFIX)
+GRID_TRIAL_LAYOUT = $(VARIANT_PREFIX)grid_trial
+
+.PHONY: grid_trial
+
+grid_trial: $(FLOW_RESULTS)/4_cts.odb $(RELEASE_FINAL) $(GRID_TRIAL) $(FLOW_ROOT)/flow/grid_trial_route.tcl \
+    $(FLOW_ROOT)/flow/grid_trial_def.tcl
+	@test "$(GRADE)" = 937 || { echo "grid_trial: the sign-off level of the 937.5 MHz grade names its layout"; exit 1; }
+	mkdir -p $(GRID_TRIAL_DIR) $(call flow_folder,results,$(GRID_TRIAL_LAYOUT))
+	for case in without with; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grid_trial_route.tcl RUN_LOG_NAME_STEM=grid_trial_$$case \
+	    GRID_TRIAL_ODB=$(FLOW_RESULTS)/4_cts.odb GRID_TRIAL_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	    GRID_TRIAL_GUIDES=$(GRID_TRIAL_DIR)/$$case.guide GRID_TRIAL_CONGESTION=$(GRID_TRIAL_DIR)/$$case.congestion.rpt \
+	    GRID_TRIAL_CHANGE=$$([ $$case = with ] && echo $(GRID_TRIAL)) || exit 1; \
+	  grep -h -E 'GRT-(9010|9011|9038)|^M6 |Total +[0-9]+' $(FLOW_LOGS)/grid_trial_$$case.log | tee $(GRID_TRIAL_DIR)/$$case.txt; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grid_trial_def.tcl RUN_LOG_NAME_STEM=grid_trial_def \
+	  GRID_TRIAL_ODB=$(RELEASE_RESULTS)/6_final.odb GRID_TRIAL_CHANGE=$(GRID_TRIAL) \
+	  GRID_TRIAL_DEF=$(call flow_folder,results,$(GRID_TRIAL_LAYOUT))/6_final.def
+	cp $(RELEASE_RESULTS)/6_final.gds $(call flow_folder,results,$(GRID_TRIAL_LAYOUT))/6_final.gds
+	for layout in $(RELEASE_VARIANT) $(GRID_TRIAL_LAYOUT); do \
+	  signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out $(GRID_TRIAL_DIR)/signoff_$$layout \
+	    -D layout=$$layout > $(GRID_TRIAL_DIR)/signoff_$$layout.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR) +(power|ir) ' $(GRID_TRIAL_DIR)/signoff_$$layout.log \
+	    || { tail -n 20 $(GRID_TRIAL_DIR)/signoff_$$layout.log; exit 1; }; \
+	done
