@@ -48,3 +48,6 @@ equivalence: $(SYNTH_DIR)/axum_sch.v
 	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 
 .PHONY: equivalence
+
+# Lines of the router's log that give a global route's overflow and use
+ROUTE_SUMMARY = 'GRT-(9010|9011|9038)|^M6 |Total +[0-9]+'
