@@ -220,7 +220,7 @@ grid_trial: $(FLOW_RESULTS)/4_cts.odb $(RELEASE_FINAL) $(GRID_TRIAL) $(FLOW_ROOT
 	    GRID_TRIAL_ODB=$(FLOW_RESULTS)/4_cts.odb GRID_TRIAL_SDC=$(FLOW_RESULTS)/4_cts.sdc \
 	    GRID_TRIAL_GUIDES=$(GRID_TRIAL_DIR)/$$case.guide GRID_TRIAL_CONGESTION=$(GRID_TRIAL_DIR)/$$case.congestion.rpt \
 	    GRID_TRIAL_CHANGE=$$([ $$case = with ] && echo $(GRID_TRIAL)) || exit 1; \
-	  grep -h -E 'GRT-(9010|9011|9038)|^M6 |Total +[0-9]+' $(FLOW_LOGS)/grid_trial_$$case.log | tee $(GRID_TRIAL_DIR)/$$case.txt; \
+	  grep -h -E $(ROUTE_SUMMARY) $(FLOW_LOGS)/grid_trial_$$case.log | tee $(GRID_TRIAL_DIR)/$$case.txt; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grid_trial_def.tcl RUN_LOG_NAME_STEM=grid_trial_def \
 	  GRID_TRIAL_ODB=$(RELEASE_RESULTS)/6_final.odb GRID_TRIAL_CHANGE=$(GRID_TRIAL) \

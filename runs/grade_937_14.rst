@@ -38,12 +38,8 @@ Global routing
 Run ``1.4-a`` routed globally with seven gcell edges one track over their
 adjusted capacity, all on M6 over the centres of the west macros of both
 rows (x 76.95 to 79.23 um), where the wires that cross the macros to the
-eastern copies run::
-
-  [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
-  M6              185121         54748           29.57%             1 /  0 /  7
-
-The congestion report gives capacities of 4 to 6 tracks on those edges.
+eastern copies run (the router's lines stand in tools/README.rst under Log
+excerpts). The congestion report gives capacities of 4 to 6 tracks on those edges.
 Each stack's M6 landing is 0.396 um wide and straddles a gcell boundary, and
 the router counts a whole track as taken in each gcell that it touches. On
 edges of fewer than ten tracks the released tenth of M6 derating takes one

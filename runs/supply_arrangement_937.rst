@@ -116,12 +116,8 @@ Edges over with M6 at the released 0.10   2                    1
 
 The cell rail node that sets the far-end run's VDD figure reads the same
 7.27 mV in run ``arrangement-base``, so the cell rails now limit the VDD
-drop. From the far-end run's log::
-
-  [INFO GRT-9038] Overflow of the first routes: 2817 tracks on 1533 gcell edges, 1288 edges short of tracks.
-  [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-  M6              210966         54766           25.96%             0 /  0 /  0
-  [INFO GRT-9011] Tightest area (87.8, 6.8) (90.1, 9.1) um: 114% of what detailed routing can fill; 1.4% of the die is above 100%.
+drop. The router's lines of the far-end route stand in tools/README.rst
+under Log excerpts.
 
 M6 over the two west macros of each row, as nets over tracks a gcell from
 the guides (``scripts/guide_density.py --over``), mean and worst gcell:
