@@ -47,3 +47,19 @@ axum_sch_937,setup_slack_ns,0.054191
 axum_sch_937,synth_cells,21457
 axum_sch_937,timed_endpoints,18390
 axum_sch_937,wire_length_um,165322
+axum_sch_937-grade_937_status_core_reset,bench_issues_per_cycle,4
+axum_sch_937-grade_937_status_core_reset,bench_workload_end_ns,5165
+axum_sch_937-grade_937_status_core_reset,bench_workload_start_ns,901
+axum_sch_937-grade_937_status_core_reset,cell_area_um2,3404.98
+axum_sch_937-grade_937_status_core_reset,core_area_um2,8394.23
+axum_sch_937-grade_937_status_core_reset,die_area_um2,8819.73
+axum_sch_937-grade_937_status_core_reset,excepted_endpoints,14
+axum_sch_937-grade_937_status_core_reset,exceptions,8
+axum_sch_937-grade_937_status_core_reset,hold_slack_ns,0.012944
+axum_sch_937-grade_937_status_core_reset,max_delays_ns,1.06667
+axum_sch_937-grade_937_status_core_reset,period_ns,1.06667
+axum_sch_937-grade_937_status_core_reset,power_mw,73.8215
+axum_sch_937-grade_937_status_core_reset,setup_slack_ns,0.055453
+axum_sch_937-grade_937_status_core_reset,synth_cells,21452
+axum_sch_937-grade_937_status_core_reset,timed_endpoints,18391
+axum_sch_937-grade_937_status_core_reset,wire_length_um,165033
