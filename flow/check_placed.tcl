@@ -233,7 +233,9 @@ verdict [expr { [llength $bare] == 0 }] macro_straps "one VDD and one VSS M9 str
 
 # M8 straps narrow, on a rail of their own net, and off the macros
 # Rail k lies k rows above the core's lower edge, and its net is that of
-# the M2 rail drawn there.
+# the M2 rail drawn there. Over a macro M8 may carry only a supply stack's
+# piece: centred on an M4 supply row of its own net and clear of the other
+# net's M9 strap, as the 937.5 MHz grade's floorplan has them.
 set row_height [[find_site $::env(PLACE_SITE)] getHeight]
 set rail_nets [dict create]
 foreach net_name { VDD VSS } {
@@ -246,8 +248,61 @@ foreach net_name { VDD VSS } {
     }
   }
 }
+set macro_rows [dict create]
+set m9_straps [dict create VDD {} VSS {}]
+foreach net_name { VDD VSS } {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] == "M9" } {
+        dict lappend m9_straps $net_name [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  foreach inst $macros {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if { [$mterm getName] != $net_name } {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if { [[$box getTechLayer] getName] != "M4" } {
+            continue
+          }
+          set rect [odb::Rect]
+          $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          [$inst getTransform] apply $rect
+          dict lappend macro_rows "[$inst getName] $net_name" [expr { ([$rect yMin] + [$rect yMax]) / 2 }]
+        }
+      }
+    }
+  }
+}
+
+# Tell whether an M8 shape is a stack piece over a macro
+proc stack_piece { wire net_name inst } {
+  upvar macro_rows macro_rows m9_straps m9_straps
+  set box [$inst getBBox]
+  if { [$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax] } {
+    return 0
+  }
+  set key "[$inst getName] $net_name"
+  set center [expr { ([$wire yMin] + [$wire yMax]) / 2 }]
+  if { ![dict exists $macro_rows $key] || [lsearch -exact [dict get $macro_rows $key] $center] < 0 } {
+    return 0
+  }
+  set other [expr { $net_name == "VDD" ? "VSS" : "VDD" }]
+  foreach strap [dict get $m9_straps $other] {
+    lassign $strap x0 x1
+    if { [$wire xMax] > $x0 && [$wire xMin] < $x1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set m8_faults {}
 set m8_count 0
+set m8_pieces 0
 set m8_straps 0
 foreach net_name { VDD VSS } {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -264,23 +319,31 @@ foreach net_name { VDD VSS } {
       if { [$wire getDY] > 0.32 * [$block getDbUnitsPerMicron] } {
         lappend m8_faults "[microns [$wire getDY]] um wide at y [microns $center]"
       }
-      if { abs($rail - round($rail)) > 1e-6 || ![dict exists $rail_nets [expr { round($rail) }]] \
-          || [dict get $rail_nets [expr { round($rail) }]] != $net_name } {
-        lappend m8_faults "$net_name off its rails at y [microns $center]"
-      }
+      set over {}
       foreach inst $macros {
         set box [$inst getBBox]
         if { [$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] \
             && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax] } {
-          lappend m8_faults "$net_name across [$inst getName]"
+          lappend over $inst
         }
+      }
+      if { [llength $over] == 1 && [stack_piece $wire $net_name [lindex $over 0]] } {
+        incr m8_pieces
+        continue
+      }
+      foreach inst $over {
+        lappend m8_faults "$net_name across [$inst getName]"
+      }
+      if { abs($rail - round($rail)) > 1e-6 || ![dict exists $rail_nets [expr { round($rail) }]] \
+          || [dict get $rail_nets [expr { round($rail) }]] != $net_name } {
+        lappend m8_faults "$net_name off its rails at y [microns $center]"
       }
     }
   }
 }
 verdict [expr { $m8_straps > 0 && [llength $m8_faults] == 0 }] m8_straps \
-  "$m8_straps M8 straps and [expr { $m8_count - $m8_straps }] pads, each at most 0.32 um wide, on a rail of its own net and off the macros\
-  [lrange [lsort -unique $m8_faults] 0 4]"
+  "$m8_straps M8 straps and [expr { $m8_count - $m8_straps - $m8_pieces }] pads, each at most 0.32 um wide, on a rail of its own net and off the macros,\
+  and $m8_pieces stack pieces on macro supply rows of their own net [lrange [lsort -unique $m8_faults] 0 7]"
 
 # Supply and signal layers
 set stray {}

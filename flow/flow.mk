@@ -162,6 +162,9 @@ check_placed_case: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
 	for name in $(CASE_FAILS); do \
 	  grep -q "^FAIL $$name:" $(FLOW_LOGS)/check_placed_case.log || { echo "check $$name missed the case"; exit 1; }; \
 	done
+	macro=$$(sed -n 's/^check_placed_bad: VSS piece on a VDD row of //p' $(FLOW_LOGS)/check_placed_case.log | head -n 1); \
+	grep -F "VSS across $$macro" $(FLOW_LOGS)/check_placed_case.log | grep -q "^FAIL m8_straps:" \
+	  || { echo "check m8_straps missed the stack piece on the other net's row"; exit 1; }
 	@echo "check_placed fails the broken case on: $(CASE_FAILS)"
 
 # Clock tree from the placed database

@@ -17,6 +17,25 @@ set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer M8] [expr { [$box xMin] - $dbu }] \
   [expr { [$box yMin] + $dbu }] [expr { [$box xMax] + $dbu }] [expr { [$box yMin] + 2 * $dbu }] STRIPE
 
+# Lay a VSS stack piece on a VDD supply row of the last macro
+set macro [lindex [payload_macros] end]
+set box [$macro getBBox]
+set row_y ""
+foreach mterm [[$macro getMaster] getMTerms] {
+  if { [$mterm getName] != "VDD" || $row_y != "" } {
+    continue
+  }
+  set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set rect [odb::Rect]
+  $rect init [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]
+  [$macro getTransform] apply $rect
+  set row_y [expr { ([$rect yMin] + [$rect yMax]) / 2 }]
+}
+set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer M8] [expr { [$box xMin] + $dbu / 5 }] \
+  [expr { $row_y - 144 * $dbu / 1000 }] [expr { [$box xMin] + 3 * $dbu / 5 }] [expr { $row_y + 144 * $dbu / 1000 }] STRIPE
+puts "check_placed_bad: VSS piece on a VDD row of [$macro getName]"
+
 # Turn the first south macro to R0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" && [$inst getOrient] == "MX" } {
