@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_rows.tcl]
 
 set passed 0
 set failed 0
@@ -259,21 +260,8 @@ foreach net_name { VDD VSS } {
     }
   }
   foreach inst $macros {
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if { [$mterm getName] != $net_name } {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if { [[$box getTechLayer] getName] != "M4" } {
-            continue
-          }
-          set rect [odb::Rect]
-          $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          [$inst getTransform] apply $rect
-          dict lappend macro_rows "[$inst getName] $net_name" [expr { ([$rect yMin] + [$rect yMax]) / 2 }]
-        }
-      }
+    foreach row [macro_supply_rows $inst $net_name] {
+      dict lappend macro_rows "[$inst getName] $net_name" [expr { ([lindex $row 1] + [lindex $row 3]) / 2 }]
     }
   }
 }

@@ -1,6 +1,7 @@
 # Far-end supply stacks of the 937.5 MHz grade
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_rows.tcl]
 
 set far_block [ord::get_db_block]
 set far_tech [[ord::get_db] getTech]
@@ -92,7 +93,6 @@ set far_faults {}
 foreach inst [payload_macros] {
   set macro [$inst getBBox]
   set window [list [$macro xMin] [$macro yMin] [$macro xMax] [$macro yMax]]
-  set transform [$inst getTransform]
 
   foreach net_name { VDD VSS } {
     set net [$far_block findNet $net_name]
@@ -105,23 +105,7 @@ foreach inst [payload_macros] {
     }
 
     # Find the macro's own supply rows of the net
-    set rows {}
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if { [$mterm getName] != $net_name } {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if { [[$box getTechLayer] getName] != "M4" } {
-            continue
-          }
-          set rect [odb::Rect]
-          $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          $transform apply $rect
-          lappend rows [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        }
-      }
-    }
+    set rows [macro_supply_rows $inst $net_name]
 
     set swire [odb::dbSWire_create $net ROUTED]
     foreach row $rows {
