@@ -45,6 +45,27 @@ Run                Commit  Stage     ENTRIES WNS   TNS    Hold WNS Overflow DRC 
 `release-1.3`_     b444a49 sign-off  64      58.3  0.0    12.0     0        0   3,333
 `release-1.3`_     b444a49 sign-off, 64      54.2  0.0    14.3     0        0   3,374
                            937
+`1.4-a`_           see run global    64      78.9  0.0    8.4      7        \-  \-
+                           routing
+`1.4-b`_           see run global    64      71.1  0.0    16.0     114      \-  \-
+                           routing
+`1.4-c`_           see run slack,    64      88.4  0.0    12.0     0        \-  \-
+                           937
+`1.4-d`_           see run slack,    64      52.3  0.0    13.5     0        \-  \-
+                           937
+`1.4-e`_           see run slack,    64      55.4  0.0    12.9     0        \-  \-
+                           937
+`1.4-f`_           a836340 slack,    64      55.4  0.0    12.9     0        \-  \-
+                           937
+`trial-base`_      b0f52a5 power and 64      \-    \-     \-       0        \-  \-
+                           drop, 937
+`trial-far-end`_   b0f52a5 power and 64      \-    \-     \-       0        \-  \-
+                           drop, 937
+`metal-eco-937`_   587049a sign-off, 64      55.5  0.0    12.9     \-       0   3,405
+                           937
+`release-1.4`_     b0f047b sign-off  64      58.3  0.0    12.0     0        0   3,333
+`release-1.4`_     b0f047b sign-off, 64      55.4  0.0    12.9     0        0   3,405
+                           937
 ================== ======= ========= ======= ===== ====== ======== ======== === ==========
 
 Two further routed runs tried stage margins fitted to more than one run
@@ -94,6 +115,17 @@ of B the 800 MHz grade's, which run ``release-1.3`` repeats. The analyses of the
 and placement repair (`hold-padding-937`_, `place-repair-937`_) read the
 databases and logs of run ``937-8`` and its trials.
 
+Runs ``1.4-a`` to ``1.4-f`` built the 937.5 MHz grade's second base layers
+(`1.4-a`_). Runs ``1.4-a`` and ``1.4-b`` stopped at global routing, where
+their rows give the stage's own figures, and runs ``1.4-c`` to ``1.4-f``
+were timed by ``signoff run --only parasitics,slack``. Runs ``1.4-a`` to
+``1.4-e`` ran on the work tree before the settings were committed, and run
+``1.4-f`` has the settings of commit a836340. The two arrangement runs are
+``signoff run --only power,ir`` on run ``1.4-f``'s layout without and with
+the far-end stacks, whose global routes of ``1.4-f``'s placement both ended
+without overflow (`trial-base`_). Run ``metal-eco-937`` made the
+proof case once on the grade's release 1.4 layout.
+
 The RTL is frozen at commit a1b453d (`RTL freeze`_).
 
 .. _RTL freeze: rtl_freeze.rst
@@ -128,3 +160,13 @@ The RTL is frozen at commit a1b453d (`RTL freeze`_).
 .. _release-1.3: release_1_3.rst
 .. _hold-padding-937: hold_padding_937.rst
 .. _place-repair-937: place_repair_937.rst
+.. _1.4-a: grade_937_14.rst
+.. _1.4-b: grade_937_14.rst
+.. _1.4-c: grade_937_14.rst
+.. _1.4-d: grade_937_14.rst
+.. _1.4-e: grade_937_14.rst
+.. _1.4-f: grade_937_14.rst
+.. _trial-base: supply_arrangement_937.rst
+.. _trial-far-end: supply_arrangement_937.rst
+.. _metal-eco-937: metal_eco_937.rst
+.. _release-1.4: release_1_4.rst

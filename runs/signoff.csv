@@ -34,19 +34,19 @@ axum_sch-status_core_reset,wire_length_um,164173
 axum_sch_937,bench_issues_per_cycle,4
 axum_sch_937,bench_workload_end_ns,5150
 axum_sch_937,bench_workload_start_ns,886
-axum_sch_937,cell_area_um2,3373.86
+axum_sch_937,cell_area_um2,3404.98
 axum_sch_937,core_area_um2,8394.23
 axum_sch_937,die_area_um2,8819.73
 axum_sch_937,excepted_endpoints,14
 axum_sch_937,exceptions,8
-axum_sch_937,hold_slack_ns,0.014288
+axum_sch_937,hold_slack_ns,0.012924
 axum_sch_937,max_delays_ns,1.06667
 axum_sch_937,period_ns,1.06667
-axum_sch_937,power_mw,74.163
-axum_sch_937,setup_slack_ns,0.054191
+axum_sch_937,power_mw,73.9911
+axum_sch_937,setup_slack_ns,0.05541
 axum_sch_937,synth_cells,21457
 axum_sch_937,timed_endpoints,18390
-axum_sch_937,wire_length_um,165322
+axum_sch_937,wire_length_um,164936
 axum_sch_937-grade_937_status_core_reset,bench_issues_per_cycle,4
 axum_sch_937-grade_937_status_core_reset,bench_workload_end_ns,5165
 axum_sch_937-grade_937_status_core_reset,bench_workload_start_ns,901

@@ -14,7 +14,7 @@ on the candidate layout of run ``1.4-f`` and does not keep it.
 The worst row
 -------------
 
-Sign-off's drop of run ``1.4-f`` (run ``arrangement-base``) is set on both
+Sign-off's drop of run ``1.4-f`` (run ``trial-base``) is set on both
 nets by the sixth supply row of the north-west macro, at the centre line
 where the analysis draws the macro's current. The row's 1.054 mA leaves
 the centre node towards the west alone::
@@ -74,7 +74,7 @@ exactly. The target then writes the released final database with the
 trial's shapes as a DEF (flow/grid_trial_def.tcl), copies the released GDS
 beside it, and runs ``signoff run signoff/axum_sch_937.toml --only
 power,ir`` with an output folder of its own on the released layout (run
-``arrangement-base``) and on the trial's (run ``arrangement-far-end``). The
+``trial-base``) and on the trial's (run ``trial-far-end``). The
 new shapes lie over ``1.4-f``'s signal wiring, which was not rerouted. The
 drop analysis solves each supply net on its own shapes, so those wires do
 not change its figures. The runs of this page were made with four threads
@@ -83,8 +83,8 @@ and again with eight, with the same figures.
 Results
 -------
 
-The drop rows come from runs ``arrangement-base`` and
-``arrangement-far-end``, and the global-route rows from the router's log of
+The drop rows come from runs ``trial-base`` and
+``trial-far-end``, and the global-route rows from the router's log of
 the two routes of ``1.4-f``'s placement. The usage is demand over resource,
 after the grade's derating.
 
@@ -115,7 +115,7 @@ Edges over with M6 at the released 0.10   2                    1
 ========================================= ==================== =======================
 
 The cell rail node that sets the far-end run's VDD figure reads the same
-7.27 mV in run ``arrangement-base``, so the cell rails now limit the VDD
+7.27 mV in run ``trial-base``, so the cell rails now limit the VDD
 drop. The router's lines of the far-end route stand in tools/README.rst
 under Log excerpts.
 
@@ -151,7 +151,7 @@ Far-end draw
 ------------
 
 The draw at a row's far end is worked by hand for the kept arrangement,
-from run ``arrangement-base``'s current and voltage reports. A row carries
+from run ``trial-base``'s current and voltage reports. A row carries
 1.054 mA, one eleventh of the macro's 8.11 mW at 0.70 V. The 0.3 um of M4
 from the centre line to the stack is 1.52 ohm (0.487 ohm a square, 96 nm
 wide). Taking its 1.60 mV off the centre node gives the stack's node, and
@@ -172,7 +172,7 @@ path would need 9.96 ohm or less. This is a hand figure and not a sign-off
 result, and it stays the open item of the integration notes. The tried
 arrangement would bring the VSS row to about 11.7 mV (1.67%), estimated
 with a small network of the same resistances fitted to run
-``arrangement-far-end``'s row currents, so it would not close the item
+``trial-far-end``'s row currents, so it would not close the item
 either.
 
 What was not checked
@@ -180,7 +180,7 @@ What was not checked
 
 * The signal nets that the far-end stacks displace were not rerouted, so
   no detailed route, DRC, LVS or timing was run with them. The DEF of run
-  ``arrangement-far-end`` overlaps ``1.4-f``'s signal wires and serves the
+  ``trial-far-end`` overlaps ``1.4-f``'s signal wires and serves the
   drop analysis alone, and its GDS is ``1.4-f``'s without the new shapes.
 * The grade was not rebuilt with the file in its floorplan, so placement and
   the clock tree never saw the far-end stacks. The global route used
