@@ -399,3 +399,78 @@ node, the macro's Liberty and abstract, and the rule deck.
      - The 937.5 MHz grade had no metal-only change.
      - The grid change is its first, through the same stage.
      - ``make GRADE=937 metal_eco``, sign-off ``frozen`` of level ``axum_sch_937``, run ``release-1.3``
+
+Seventh review: the 937.5 MHz grade after the supply stacks
+-----------------------------------------------------------
+
+Release 1.3 left the 937.5 MHz grade with global routing 1.9 ps over
+sign-off and with delay cells on 17 macro read pins that their hold check
+did not need. A first draft made release 1.4 a metal-only change of the
+grade that bypassed the cells and raised the tree and global-route margins.
+The review worked that draft, and then the base-layer revision that
+replaced it, through the stage margins, the read pins' hold and the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R60
+     - serious
+     - With the 90 ps placement margin, placement stays within 40 ps of sign-off only while sign-off reads 48.6 to 88.6 ps, and a bypass of the padded read pins would lift sign-off toward 120 ps.
+     - The grade gets new base layers, and all three margins are derived again on the new layout.
+     - ``make GRADE=937 stage_slack_check`` in the release run, record Grade 937.5 MHz, base layers of release 1.4
+   * - R61
+     - serious
+     - An ECO keeps the frozen design's scripts, yet the draft changed the grade's margins, which make reads when it rebuilds the base layout.
+     - Release 1.4 is a base-layer revision of the grade with its own scripts and margins, and every script that the 800 MHz grade reads stays as released.
+     - ``make release_def_check`` at both grades and ``make release_final_def_check`` at 800 MHz, run ``release-1.4``
+   * - R62
+     - minor
+     - The draft said the grade's masks stay those of release 1.2.
+     - The specification and the integration notes name each grade's mask set.
+     - specification, Speed grade at 937.5 MHz; integration notes, Speed grades
+   * - R63
+     - minor
+     - A case that shows a bypass script refusing a needed cell tests a build script.
+     - Dropped with the bypass. The run record gives each read pin's delay cells and hold slack instead.
+     - ``make GRADE=937 read_pins``, runs/read_pins, record Grade 937.5 MHz, base layers of release 1.4
+   * - R64
+     - serious
+     - One delay cell on a read pin costs about 80 ps at SS, twice the 40 ps window, so a margin derived on a run without pads breaks on a run with one, and the reverse.
+     - The record names the padded read pins of each run, the read pins' margin keeps a guard, and only a run whose own stage slacks lie in the window is released.
+     - record Grade 937.5 MHz, base layers of release 1.4 (runs ``1.4-c`` to ``1.4-f``), ``make GRADE=937 stage_slack_check`` in the release run
+   * - R65
+     - serious
+     - Margins derived on a layout built with the old placement margin would come from a layout that is never released.
+     - Rebuild with the derived margins, derive again on that run, and release only a run whose windows hold the margins that it used. The grade's settings cite run ``1.4-f``.
+     - ``make GRADE=937 stage_endpoints`` on runs ``1.4-c``, ``1.4-d``, ``1.4-e`` and ``1.4-f``; specification, Stage margins
+   * - R66
+     - serious
+     - Every arrangement first listed takes the same or more M6 tracks at the macros, where release 1.3 already left five edges one track over, and nothing said what decides if none routes clean.
+     - Release 1.3's arrangement is the default, global routing must end without overflow, and another arrangement is kept only if both the drop and the global route of the grade's own placement gain.
+     - ``make GRADE=937 grt`` (no overflow, with no M6 derating), record Supply arrangement of the 937.5 MHz grade
+   * - R67
+     - serious
+     - A shared grid setting or one source for the stack code would change scripts that the 800 MHz grade reads, and a reordering of the same shapes would change its DEF bytes.
+     - The grade has its own grid file that runs the released grid scripts and release 1.3's stack change unchanged, and a new arrangement goes into a file that the grade alone reads.
+     - ``make release_def_check`` and ``make release_final_def_check`` at 800 MHz, run ``release-1.4``
+   * - R68
+     - minor
+     - The flow's hold figure ran 1.7 to 4.0 ps over sign-off in release 1.3, so a read-pin margin of 0 ps could land under 0 ps.
+     - The read pins' margin, 8 ps, is the measured 2.0 ps plus the block's 6 ps for flat timing at the top, and the record gives each pin's hold at SS and FF in both modes.
+     - ``make GRADE=937 read_pins`` on runs ``release-1.3`` and ``1.4-f``; specification, Stage margins
+   * - R69
+     - minor
+     - The far-end draw stays above 1.5% with every arrangement under the same strap.
+     - M8 pieces to a row's far end were among the options, and the integration notes state the far-end figure against the share as open.
+     - record Supply arrangement of the 937.5 MHz grade; integration notes, Supply
+   * - R70
+     - minor
+     - The grades have had separate base layers since release 1.2, and a changed arrangement also changes the grade's current view and power figure.
+     - The integration notes give each grade's mask set, power figure and supply current view.
+     - integration notes, Speed grades and Supply, run ``release-1.4``

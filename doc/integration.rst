@@ -13,7 +13,7 @@ The block comes in two speed grades of the same RTL in the same die. The
 800 MHz grade serves the processor with LPDDR5-6400 memory, and the
 937.5 MHz grade the one with LPDDR5X-7500, whose core clock is 1.0667 ns.
 Both grades have the same outline, pins, supply straps, payload macro
-places, supply stacks and scan chains, so the core sees one abstract.
+places, supply stacks and scan structure, so the core sees one abstract.
 ``make lef_match GRADE=937`` shows the two LEF files equal shape by shape,
 and ``make lef_match_base`` at each grade shows each equal to the abstract
 of release 1.2. The cells under them differ, so take the GDS, netlist, SPEF,
@@ -26,16 +26,23 @@ Sign-off level                       ``axum_sch``             ``axum_sch_937``
 Views                                ``make views``,          ``make views GRADE=937``,
                                      build/views              build/views_937
 ``clk`` and ``reg_clk``              1.25 and 2.5 ns          1.0667 and 2.1333 ns
-Setup at SS, hold at FF              +58.3 ps, +12.0 ps       +54.2 ps, +14.3 ps
-SLVT and LVT share of instances      0.81%, 6.12%             6.58%, 12.55%
-Power over the workload              63.2 mW                  74.2 mW
-Leakage at TT                        1.037 mW                 1.052 mW
+Masks, base layers                   release 1.1              release 1.4, the grade's
+                                                              second set
+Masks, V4 to M9                      release 1.3              release 1.4
+Setup at SS, hold at FF              +58.3 ps, +12.0 ps       +55.4 ps, +12.9 ps
+SLVT and LVT share of instances      0.81%, 6.12%             2.41%, 10.34%
+Power over the workload              63.2 mW                  74.0 mW
+Leakage at TT                        1.037 mW                 1.042 mW
 Static drop, worst rail              0.98%                    1.15%
 Block's and chip grid's share        1.5% and 1.5%            1.5% and 1.5%
 Each macro counted at                6.93 mW                  8.11 mW
 ==================================== ======================== ========================
 
-The figures come from run ``release-1.3``. The drop and power figures are
+The figures come from run ``release-1.4``, in which the 800 MHz grade's
+layout is release 1.3's byte for byte. The 937.5 MHz grade's timing views,
+power figure and supply current view are new in release 1.4, because the
+grade has new base layers, so take them again into your timing and grid
+analysis. The drop and power figures are
 estimates, because they rest on the power assumed for each payload macro,
 and sign-off prices leakage at TT, where the macros' typical view gives
 most of it. At the slow corner leakage is about seven times higher.
@@ -87,13 +94,14 @@ Block, measured (VDD)                 0.93%        1.08%
 Block's share                         1.5%         1.5%
 Chip grid's share, bumps to the       1.5%         1.5%
 block's stack tops
-Block, specified macro power alone    0.62%        0.72%
+Block, specified macro power alone    0.62%        1.03%
 (estimate)
 ===================================== ============ ============
 
-The measured figures come from run ``release-1.3``. The last row scales the
+The measured figures come from run ``release-1.4``. The last row scales the
 macro rows' drop to the specified macro power alone from the same run's row
-currents, and a cell rail then sets the block's worst node.
+currents, and a cell rail then sets the block's worst node. At 937.5 MHz
+that is a VDD rail on the top row beside the north-west macro.
 
 The worst node of both grades lies on a payload macro's M4 supply row, so
 the block's figure follows the macros' power and not the placement of the
@@ -105,7 +113,12 @@ accounting. With the specified power alone the macro rows would drop less,
 as the table's estimate shows. The macro's abstract does not say where the
 macro draws its current, and the analysis draws it at the macro's centre
 line. A draw at a row's far end would reach about 2.9% at 800 MHz and 3.4%
-at 937.5 MHz (a hand estimate in the specification's section Power grid).
+at 937.5 MHz (a hand estimate in the specification's section Power grid),
+above the block's 1.5% share at both grades. This stays open: if your
+macro draws at a row's end, count the difference in your share. Far-end
+stacks would bring the 937.5 MHz figure to about 1.7%, but they took more
+of the global route's room than they freed, and release 1.4 does not have
+them (runs/supply_arrangement_937.rst).
 
 Supply current view
 ~~~~~~~~~~~~~~~~~~~
@@ -119,7 +132,15 @@ of each other form one stack, so a macro row's two paths under its strap
 count as one. A header gives the supply voltage, each net's total and the
 sign-off power it comes from. Attach each line as a current sink at its
 place on the strap in your grid analysis. ``make supply_current_check``
-compares each net's total with the sign-off power over 0.7 V, within 0.1%.
+compares each net's total with the sign-off power over 0.7 V, within 0.1%,
+and each stack's place with the V8 cuts of the grade's released layout.
+Every stack must lie within the 0.6 um chaining gap, in y, of a cut of its
+own net under its own M9 strap, and every chained group of the net's cuts
+must lie under a stack. The analysis places its own nodes 0.8 um apart
+along each strap, so a stack's place can lie up to about 0.4 um from its
+cuts. The check compares x only against the strap's range, and the rail
+cuts chain into one group a strap, so a missing rail stack is caught by the
+current total rather than by the places.
 
 Clocks
 ------
@@ -209,12 +230,13 @@ cells are RVT, like the 800 MHz grade's, while the paths around them close
 with LVT and SLVT cells, so a fix on a path that meets the grade's clock
 with little slack (the tag registers into the macros' reads, the selects,
 the tag broadcast and the event counters) may not meet it with spare
-gates, and serves fewer fixes there than at 800 MHz. The proof case of a
-functional change runs on the 800 MHz grade's masks, and ``make metal_eco``
-refuses a functional change on the other grade, because none has been
-proven there. Both grades took the supply stacks of release 1.3 as a grid
-change through the same stage, which is the 937.5 MHz grade's first
-metal-only change.
+gates, and serves fewer fixes there than at 800 MHz. The 800 MHz grade's
+masks are the ones that a next fix is made against, and the release run
+proves the stage on them. The 937.5 MHz grade's reference is its release
+1.4 layout, and the same proof case passed on it once (run
+``metal-eco-937``, ``make GRADE=937 metal_eco``). The 800 MHz grade took
+the supply stacks of release 1.3 as a grid change through the stage, while
+the 937.5 MHz grade builds them in its own floorplan.
 
 Hand-off views
 --------------

@@ -4,6 +4,101 @@ Releases
 Each release is named by the commit that its release run built from a
 clean checkout. The repository holds no tags.
 
+Release 1.4
+-----------
+
+Release 1.4 gives the 937.5 MHz grade a second set of base layers from the
+same netlist, and the 800 MHz grade keeps release 1.3's masks: its base
+layers are release 1.1's and its final layout release 1.3's, byte for byte.
+The grade's own grid file builds release 1.3's supply stacks in its
+floorplan, so placement, the tree and both routes see them. Hold repair
+pads the macros' read pins only where they miss a margin of their own, and
+the three stage margins were derived again on the grade's new layouts and
+released only with a run whose stages lie inside their windows. The
+release run ``release-1.4`` built both grades and the proof case from a
+clean checkout of commit b0f047b with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, in 39 minutes. Release 1.3 builds from commit
+b444a49.
+
+The design is not signed off. The sign-off command passes every check on
+both grades and on the proof case, with each grade's drop within the
+block's 1.5%, and every check of the project's own passes but the per-net
+wire-capacitance correlation, which stands in the pending list for each
+grade. The stage-slack window of the 937.5 MHz grade, which release 1.3
+missed, is met.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* flow/grid_937.tcl, named in the grade's settings, runs the released grid
+  scripts and then changes/supply_stacks/change.tcl, both unchanged. Every
+  script that the 800 MHz grade's build reads stays as released, and ``make
+  release_final_def_check`` holds that grade's final DEF to release 1.3's
+  beside the base-layer check.
+* The grade's global route takes no derating on M6, where the stacks'
+  landings cost the router a whole track in each gcell that they touch.
+  With the released derating seven gcell edges over the west macros ended
+  one track over (run ``1.4-a``).
+* The grade's tree and global-route hooks set the read pins aside in hold
+  repair and then repair them to 8 ps, padding only pins that miss it
+  (flow/read_pin_hold.tcl). ``make read_pins`` measured the flow's read-pin
+  hold at most 2.0 ps over sign-off's on release 1.3's layout, and the
+  margin adds the block's 6 ps for flat timing at the top.
+* The placement margin is 73 ps, derived over runs ``1.4-c`` to ``1.4-f``
+  with ``make stage_endpoints``, and the tree and global-route margins stay
+  20 and 0 ps. The 800 MHz grade's stages were traced on its release 1.3
+  layout and lie 6.0 to 7.8 ps under sign-off.
+* ``make GRADE=937 grid_trial`` judged far-end stacks against release 1.3's
+  arrangement. The drop gained and the global route did not, so the
+  arrangement stays.
+* The supply current check compares each stack's place with the layout's
+  V8 cuts, and the placed-design check takes the stacks' M8 pieces over a
+  macro. The metal-only stage takes the grade's 1.4 layout as its
+  reference, and the proof case passed on it once (run ``metal-eco-937``).
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 800 MHz grade's figures equal release 1.3's.
+
+================================= ====================== ======================
+Figure, 937.5 MHz grade           Release 1.3            Release 1.4
+================================= ====================== ======================
+Setup, func, SS                   +54.2 ps               +55.4 ps
+Hold, worst (FF)                  +14.3 ps               +12.9 ps
+Port budgets                      met                    met
+Static drop, VSS and VDD          1.15%, 1.08%           1.15%, 1.08%
+Power, workload window            74.2 mW                74.0 mW
+Leakage at TT                     1.052 mW               1.042 mW
+SLVT and LVT share of instances   6.58%, 12.55%          2.41%, 10.34%
+Read pins with a delay cell       17 of 40               0 of 40
+Stage slack less margin, under    5.6, 8.7, -1.9 ps      15.6, 22.7, 10.3 ps
+sign-off (place, tree, routes)
+Margins (place, tree, routes)     90, 20, 0 ps           73, 20, 0 ps
+Global-route overflow             0 (5 edges with the    0
+                                  stacks added after)
+Long nets within 15%              82.3% (limit 90%)      79.2% (limit 90%)
+Clock skew on clk                 16.0 ps                17.9 ps
+================================= ====================== ======================
+
+What is open in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The per-net wire-capacitance correlation misses its target on both
+  grades, 82.7% and 79.2% against 90%, for the reasons given under release
+  1.0, with the RC fit unchanged.
+* Mutant 93 survives at a release, as in release 1.0.
+* A macro that draws its current at a row's far end would see about 2.9%
+  (800 MHz) and 3.4% (937.5 MHz) against the block's 1.5%, a hand estimate.
+* At 937.5 MHz the global route has no M6 derating left to spend, its
+  tightest area reads 118% of what detailed routing can fill, and the
+  global-route estimate reads the worst paths 17 ps slow on average.
+* The worst setup endpoints at 937.5 MHz are the event counters and
+  fairness counts behind their hold padding, and a VDD cell rail beside the
+  north-west macro reads 1.03%.
+* Drop and power rest on the macro's typical-only view and the specified
+  power, as before.
+
 Release 1.3
 -----------
 

@@ -294,6 +294,16 @@ scripts find from the macro's own pin shapes and the straps above it.
 The landings keep the kit stack's width, under 0.48 um on M5 and under
 0.64 um on M7, which are the widest that the rule deck allows.
 
+The 800 MHz grade carries the second stack as the metal-only change of
+release 1.3. From release 1.4 the 937.5 MHz grade builds it in its
+floorplan: its own grid file (flow/grid_937.tcl, named in the grade's
+settings) runs the released grid scripts and then the same stack change,
+both unchanged, so that placement, the tree and both routes see the
+stacks. Any other arrangement goes into a file that this grade alone
+reads, and it replaces the released one only if both sign-off's drop and
+the global route of the grade's own placement gain. The global route must
+end without overflow.
+
 Drop and the supply share
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -337,8 +347,8 @@ current report (record Supply stacks at the macros' centre lines):
 0.64 mA) in parallel with 0.73 um more of M4 and the stack under the strap
 (15.5 ohm, 0.41 mA).
 
-Sign-off's drop of the release (run ``release-1.3``), with the worst
-cell rail node beside it. The last two rows are estimates that scale the
+Sign-off's drop of the release (run ``release-1.4``), with the worst
+cell rail nodes beside it. The last two rows are estimates that scale the
 macro rows' drop to the specified power alone (2.5 of 6.93 mW, 2.93 of
 8.11 mW), from the same run's row currents. The cells' currents are as
 counted, so a cell rail would then set the block's worst node.
@@ -348,23 +358,34 @@ Figure                              800 MHz           937.5 MHz
 =================================== ================= =================
 Worst node, VSS (a macro row)       0.98% (6.86 mV)   1.15% (8.02 mV)
 Worst node, VDD (a macro row)       0.93% (6.49 mV)   1.08% (7.59 mV)
-Worst cell rail node, VSS           0.62% (4.36 mV)   0.72% (5.05 mV)
+Worst cell rail node, VSS           0.62% (4.36 mV)   0.60% (4.22 mV)
+Worst cell rail node, VDD           0.46% (3.20 mV)   1.03% (7.24 mV)
 Macro rows with the specified       0.35%             0.41%
 power alone (estimate)
-Block with the specified power      0.62%, a cell     0.72%, a cell
+Block with the specified power      0.62%, a cell     1.03%, a cell
 alone (estimate)                    rail              rail
 =================================== ================= =================
+
+The 937.5 MHz grade's worst cell rail lies on the top row beside the
+north-west macro's west halo (73.4, 74.25 um). Release 1.3's layout of the
+grade read 0.63% there, and the cause of the rise with the new placement
+was not traced.
 
 The macro's abstract does not say where the macro draws its current. A
 draw at a row's far end, the end away from the row's own strap, sees
 3.24 um of M4 to the new stack (16.5 ohm) and then the 6.1 ohm from that
 stack's node to M9 that the solver reads, about 22.6 ohm in all. That gives
-20.3 mV (2.9%) at 800 MHz and 23.8 mV (3.4%) at 937.5 MHz, against about
-33 ohm (4.9% at 937.5 MHz) for release 1.2's single stack. Those figures
-are worked by hand from sign-off's resistances and are not a sign-off
-result. A piece from the own strap to the far end would pass under the
-other net's strap, beside that net's landings, so only a macro view that
-states where its current is drawn can settle the case.
+20.3 mV (2.9%) at 800 MHz and 23.8 mV (3.4%) at 937.5 MHz on VSS (3.3% on
+VDD), against the block's 1.5% share and against about 33 ohm (4.9% at
+937.5 MHz) for release 1.2's single stack. Those figures are worked by hand
+from sign-off's resistances (run ``trial-base`` for release 1.4) and are
+not a sign-off result. The share would need 10.0 ohm or less from the far
+end. A second stack near the far end, with an M8 piece that passes under
+the other net's strap back to the first stack, brings the 937.5 MHz figure
+to about 1.7% and the grade's drop to 1.04%, but it takes 1,155 more M6
+tracks from the global route, so release 1.4 does not have it (record
+Supply arrangement of the 937.5 MHz grade). The far-end draw stays open
+until a macro view states where its current is drawn.
 
 Spare cells
 -----------
@@ -423,10 +444,10 @@ patch of the RTL. ``make metal_eco CHANGE=DIR`` patches a copy of the
 sources, synthesizes it (the netlist that sign-off proves the result equal
 to), and sources the change's script on the released database. A change of
 function takes the nearest free spares by query and rewires them and the
-changed nets, and it is made on the 800 MHz grade's masks. A grid change
-(changes/supply_stacks) adds supply shapes from V4 to M8 and keeps the
-released netlist, and ``make GRADE=937 metal_eco`` makes it on the
-937.5 MHz grade too. The stage refuses an edit that adds, removes, moves or
+changed nets. A next fix is made on the 800 MHz grade's masks, and the
+937.5 MHz grade's release 1.4 layout takes one as well (``make GRADE=937
+metal_eco``). A grid change (changes/supply_stacks) adds supply shapes from
+V4 to M8 and keeps the released netlist. The stage refuses an edit that adds, removes, moves or
 resizes an instance, or that removes or moves a released supply shape, and
 fill, decap and taps stay where they are.
 
@@ -448,12 +469,16 @@ against the layout that it started from (base layers, placement, pins and
 outline), equivalence with the netlist and every other check.
 
 Release 1.3 is the grid change of each grade's base-layer layout: release
-1.1's for the 800 MHz grade and release 1.2's for the 937.5 MHz grade, each
-held to its checksum by ``make release_def_check``. It is the 937.5 MHz
-grade's first metal-only change. Its layouts are the grades' released
-layouts (flow variants supply_stacks and grade_937_supply_stacks), and the
-next change of function starts from the 800 MHz one, as the proof case
-tests/cases/status_core_reset does.
+1.1's for the 800 MHz grade and release 1.2's for the 937.5 MHz grade. The
+800 MHz grade's released layout is still that change (flow variant
+supply_stacks), and ``make release_def_check`` and ``make
+release_final_def_check`` hold its base-layer and final DEFs to release
+1.1's and 1.3's checksums. The next change of function starts from it, as
+the proof case tests/cases/status_core_reset does. The 937.5 MHz grade's
+released layout is its flow's own final layout of release 1.4 (flow variant
+grade_937), held to its checksum by ``make GRADE=937 release_def_check``,
+and the proof case passed on it once (record Metal-only proof case on the
+937.5 MHz grade).
 
 Speed grade at 937.5 MHz
 ------------------------
@@ -464,8 +489,16 @@ therefore has a second speed grade, level ``axum_sch_937``, closed at
 1.0667 ns. It is the same RTL and the same synthesized netlist in the same
 die, with the same floorplan, pins, payload macro places, power grid, spare
 groups and scan structure, so the chip sees one abstract and a second set
-of timing views. Both grades carry the same supply stacks of release 1.3 on
-their own base layers.
+of timing views. Both grades carry the supply stacks of release 1.3, the
+800 MHz grade as a metal-only change of release 1.1's base layers and the
+937.5 MHz grade in its second set of base layers, built in release 1.4.
+
+============ ====================================== ==========================
+Grade        Base layers (to V3)                    Metal and vias V4 to M9
+============ ====================================== ==========================
+800 MHz      release 1.1                            release 1.3
+937.5 MHz    release 1.4, the grade's second set    release 1.4
+============ ====================================== ==========================
 
 ======== =================================== ========== ======
 Clock    Source                              Period     Mode
@@ -507,7 +540,8 @@ grade's file. Each macro's specified power is 2.93 mW, the 2.5 mW of the
 power of the macro's Liberty view to it (section Power grid).
 
 The grade's flow (``make GRADE=937``, settings in flow/config_937.mk) takes
-the 800 MHz grade's floorplan database as it is and applies its own
+the 800 MHz grade's floorplan database up to the tap cells, builds its own
+grid with the supply stacks (section Macro supply rows) and applies its own
 constraints from placement on. Starting utilization is therefore the 800
 MHz grade's 46% in the same core, and a netlist synthesized at the grade's
 clock would be used only if its floorplan still read 46%. Repair may use
@@ -520,13 +554,20 @@ Timed at 1.0667 ns with its sign-off parasitics, the release 1.1 layout
 misses setup by 114.2 ps on 168 of 18,390 endpoints (run ``937-before``).
 Placement repair at the grade's constraints closes every family with cells
 alone, mostly by moving the cells of the loops to LVT and SLVT, and the
-RTL is unchanged. Two settings differ from the 800 MHz grade by stage.
+RTL is unchanged. These settings differ from the 800 MHz grade by stage.
 
 * Placement caps the timing weights of nets at 4 against the stock 5,
   because the weights that the grade's clock gives the dense select logic
   of cluster 1 near the south edge left one or two gcell edges there a track
   over capacity at global routing in five of six runs.
-* The placement margin is 90 ps, as derived under Stage margins.
+* The placement margin is 73 ps, as derived under Stage margins.
+* Hold repair pads the macros' read pins only where they miss a margin of
+  their own, 8 ps, as derived under Stage margins.
+* Global routing takes no derating on M6. Over the macros M6 keeps 4 to 9
+  tracks a gcell edge beside the stacks' landings, and the router counts a
+  whole track as taken in each gcell that a landing touches, so the
+  released tenth took the one track by which seven edges over the west
+  macros ended over capacity (run ``1.4-a``). M6 serves no cell pins.
 
 Technology set-up
 -----------------
@@ -595,61 +636,90 @@ The tree stage still estimates its wires from placement, which reads the
 worst paths 4 ps fast on average. The wire estimate on global routes reads
 them 10 ps slow on average, more on the paths into the macros.
 
-The 937.5 MHz grade's margins are derived in the same way on its own
-layout (run ``937-8``), against its sign-off slack of +70.6 ps.
+The supply stacks of release 1.3 kept every cell of the 800 MHz grade in
+its place, so its stages and margins stand. On its release 1.3 layout
+(run ``release-1.3``, sign-off +58.3 ps) ``make stage_endpoints`` reads
+the split below, and every stage lies inside its window.
 
 ============== ============ ====== ========= ================= ======
 Stage          Clock tree   Wires  Repair    Worst slack less  Margin
                                              margin, against
                                              sign-off
 ============== ============ ====== ========= ================= ======
-Placement      +29.3        -2.6   +59.9     -22.0             90
-Clock tree     +1.4         -2.6   +17.6     -25.1             20
-Global routing +1.1         -11.3  0         -14.5             0
+Placement      +26.6        +9.1   +0.2      -7.2              40
+Clock tree     +0.6         +9.1   0         -6.1              20
+Global routing +0.6         -5.2   0         -7.8              0
 ============== ============ ====== ========= ================= ======
 
-At the grade's clock the later repairs cost the worst endpoints more than
-the tree does. Hold repair after the tree pads the paths into the macros'
-read enables and addresses, which meet setup by the least, with delay
-cells, and takes about 60 ps from them on average. The read pins do not
-need the cells: the repair also pads ends that meet its 16 ps margin
-narrowly, and the read pins are such ends, because placement repair made
-their short paths faster at this grade (record Grade 937.5 MHz, delay cells
-on the macro read pins). A hold margin of their own is the fix for the next
-base-layer revision.
+The rerouted nets took 11 ps from sign-off, which moved every stage about
+11 ps nearer to it than on release 1.1's layout.
 
-Placement repair always runs at this grade, because the placed worst slack
-starts 12 to 65 ps under zero, and it ends 44 to 81 ps over its margin
-whatever the margin is. The repair does not work path by path. Its first
-step sizes the whole design together, mostly by threshold voltage, and
-leaves the worst slack 42 to 70 ps over the margin at once. The later steps
-give slack back for area and leakage where paths have it to spare, so the
-stage's worst slack ends on a path that met the margin before the repair,
-such as an event counter, and not on one that was repaired. On one
-placement, margins of 60, 80, 90 and 100 ps left the stage at 113.5, 161.2,
-138.6 and 149.6 ps (run ``937-7`` and its trials). The repair's estimate
-agrees with the placed report within 1.2 ps, and no run stopped on a limit
-of steps (record Grade 937.5 MHz, placement repair over its margin). You
-therefore cannot steer the stage with its margin alone, and margins of 40
-and 60 ps left placement at or over sign-off (runs ``937-2`` and
-``937-7``). At 90 ps sign-off gains more than placement does and the stage
-reads 22.0 ps under it. The tree and global routing met their margins of
-20 and 0 ps by far and did not repair.
+Releasing a margin
+~~~~~~~~~~~~~~~~~~
 
-The supply stacks of release 1.3 keep every cell in its place, so the
-stages and their margins stand at both grades. Only the rerouted nets'
-timing changes, and sign-off times it again: the worst setup slack at SS
-reads +58.3 ps at 800 MHz and +54.2 ps at 937.5 MHz, 11.0 and 16.4 ps less
-than release 1.2, and only the rerouted nets changed (run
-``release-1.3``). Every stage therefore reads nearer to sign-off than
-before: 6.0 to 7.8 ps under at 800 MHz, and at 937.5 MHz 5.6 and 8.7 ps
-under for placement and the tree and 1.9 ps over for global routing, which
-the stage-slack check fails. The tree and global routes meet their margins
-by far, so margins of 30 and 20 ps would put them about 18 ps under
-sign-off and change no cell. They stay as released, because the layouts
-are held to their releases, and the miss stands in the pending list until
-a base-layer revision derives all three margins again with the stacks in
-the floorplan.
+A margin traces to the run that uses it. You derive all three with ``make
+stage_endpoints`` on a layout, rebuild the layout with them, derive them
+again on that run, and release only a run whose own stage slacks lie 0 to
+40 ps under its own sign-off. The flow's settings cite that run. The tree
+and global-route margins change no cell while their stage meets them, so
+they can be set inside the window of the run that is read. The placement
+margin cannot. At the 937.5 MHz grade placement repair always runs, because
+the placed worst slack starts under zero, and it sizes the whole design to
+its margin, mostly by threshold voltage. A new placement margin therefore
+changes the sizes, the short paths that hold repair pads later and sign-off
+itself. The repair ends 40 to 81 ps over its margin whatever the margin is,
+so you cannot steer the stage with its margin alone.
+
+The 937.5 MHz grade's second base layers (release 1.4) were derived in
+three steps (record Grade 937.5 MHz, base layers of release 1.4). With
+release 1.3's margins of 90, 20 and 0 ps on the new floorplan (run
+``1.4-c``), sign-off read +88.4 ps and placement and the tree 48.1 and
+46.3 ps under it. With 62 and -6 ps, derived from that run for 20 ps under
+(run ``1.4-d``), sign-off fell to +52.3 ps and placement read 1.9 ps over
+it. Placement's worst slack stood 42.0 and 63.9 ps over sign-off in the
+two runs, and a margin of 73 ps holds both gaps inside its window. The
+released run ``1.4-f`` uses 73, 20 and 0 ps.
+
+============== ============ ====== ========= ================= ======
+Stage          Clock tree   Wires  Repair    Worst slack less  Margin
+                                             margin, against
+                                             sign-off
+============== ============ ====== ========= ================= ======
+Placement      +27.6        +5.0   +13.2     -15.7             73
+Clock tree     -0.1         +5.0   -0.5      -22.7             20
+Global routing +1.0         -16.9  0         -10.3             0
+============== ============ ====== ========= ================= ======
+
+Sign-off reads +55.4 ps, and its worst endpoints are the event counters
+and the fairness counts, whose short paths hold repair pads after the tree.
+The tree read 52.7 ps and global routes 45.1 ps, and neither repaired. The
+global-route estimate reads the worst paths 17 ps slow on average, against
+11 ps in run ``937-8``, and the cause of that was not traced.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold repair pads every end to 16 ps past the 8 ps uncertainty at FF, and it
+also keeps slack in hand at ends that meet that margin narrowly. At the
+937.5 MHz grade that put delay cells on 17 of the 40 macro read pins
+(``ren_in``, ``raddr_in``) in release 1.3, which their check did not need.
+The read pins are the ends that the tag registers reach last, and one
+``HB1xp67`` at a read pin costs about 80 ps of setup at SS for about 31 ps
+of hold at FF.
+
+From release 1.4 the grade's hooks repair hold in two passes: every other
+end to 16 ps with the read pins' hold checks set aside, and then the read
+pins, and any end still under it, to 8 ps, padding only ends that miss it
+(flow/read_pin_hold.tcl). The read pins' margin must be at least the
+difference between the flow's hold slack and sign-off's on those pins, so
+that no pin that the flow leaves at its margin lands under 0 ps. ``make
+read_pins`` measured it on release 1.3's layout of the grade: the flow's
+global-route estimate read the read pins between 4.4 ps under and 2.0 ps
+over sign-off at FF. The margin adds to that the 6 ps that the block keeps
+for flat timing at the top, as every other end does. On the released run
+the flow reads the pins up to 4.5 ps over sign-off, and a pin left at 8 ps
+would still hold 3.5 ps. In that run no read pin carries a delay cell, and
+the pins' worst hold at sign-off is 24.6 ps at FF in both modes.
 
 A change of the RC fit, the floorplan or the RTL needs ``make
 stage_endpoints`` on the new routed layout, to check that each stage's
