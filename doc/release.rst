@@ -16,8 +16,8 @@ pads the macros' read pins only where they miss a margin of their own, and
 the three stage margins were derived again on the grade's new layouts and
 released only with a run whose stages lie inside their windows. The
 release run ``release-1.4`` built both grades and the proof case from a
-clean checkout of commit b0f047b with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``, in 39 minutes. Release 1.3 builds from commit
+clean checkout of commit 3d7f413 with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, in 35 minutes. Release 1.3 builds from commit
 b444a49.
 
 The design is not signed off. The sign-off command passes every check on

@@ -2,13 +2,13 @@ Release 1.4 run
 ===============
 
 Run ``release-1.4`` built release 1.4 from a clean checkout of commit
-b0f047b, with an empty build folder, by ``make signoff THREADS=8
+3d7f413, with an empty build folder, by ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record``. It built both grades from synthesis: the 800 MHz
 grade's base layers and the supply stacks through the metal-only stage as
 in release 1.3, and the 937.5 MHz grade's second base layers with the
 stacks in its floorplan. It signed off both grades and the proof case on
 the 800 MHz grade's layout, ran the project's own checks and recorded the
-figures of the levels in runs/signoff.csv. It took 39 minutes::
+figures of the levels in runs/signoff.csv. It took 35 minutes::
 
   SIGNOFF PASS axum_sch: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   PASS release_def_check: sha256 43fd13abf963fcef1af9173adb5af2bae569193a5d519832bfe619ac6a8fcd56
@@ -74,6 +74,13 @@ Macro read pins with a delay cell   \-                 0 of 40
 The proof case on the 800 MHz grade's layout rerouted 12 nets, and its
 sign-off passed with the frozen check against the supply-stack layout
 (setup +58.3 ps, hold +11.9 ps).
+
+A first release run of commit b0f047b gave the same lines, DEF checksums
+and figures, and left runs/signoff.csv as this run did. The commits between
+the two fold a repeated procedure of the placed-design check and of the
+trial script, whose outputs were compared before and after, and add
+documents. ``.ci/run`` on a clean clone of commit 3d7f413 with an empty
+home folder passed 16 of 16 steps.
 
 Not run in this run: ``make stage_endpoints`` and ``make read_pins``, whose
 figures come from run ``1.4-f`` with the same DEF, and the proof case on

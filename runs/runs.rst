@@ -63,8 +63,8 @@ Run                Commit  Stage     ENTRIES WNS   TNS    Hold WNS Overflow DRC 
                            drop, 937
 `metal-eco-937`_   587049a sign-off, 64      55.5  0.0    12.9     \-       0   3,405
                            937
-`release-1.4`_     b0f047b sign-off  64      58.3  0.0    12.0     0        0   3,333
-`release-1.4`_     b0f047b sign-off, 64      55.4  0.0    12.9     0        0   3,405
+`release-1.4`_     3d7f413 sign-off  64      58.3  0.0    12.0     0        0   3,333
+`release-1.4`_     3d7f413 sign-off, 64      55.4  0.0    12.9     0        0   3,405
                            937
 ================== ======= ========= ======= ===== ====== ======== ======== === ==========
 
