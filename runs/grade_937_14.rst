@@ -51,8 +51,9 @@ the grade's global-route set-up (flow/grt_prepare_937.tcl) takes M6's
 derating to 0, since M6 serves no cell pins, and every run routed without
 overflow. The router's tightest area then reads 118% of what detailed
 routing can fill, in front of the second north macro's pin face, against
-108% in run ``1.4-a``. Detailed routing ended with no violation in every
-run.
+108% in run ``1.4-a``. Detailed routing ended with no violation in runs
+``1.4-c`` to ``1.4-f``, and runs ``1.4-a`` and ``1.4-b`` stopped at global
+routing.
 
 Margins
 -------
@@ -116,6 +117,7 @@ Flow's hold less sign-off's, FF    -4.4 to  -4.3 to  -6.0 to  -3.1 to
                                    2.0      0.8      2.2      4.5
 ================================== ======== ======== ======== ========
 
+Run ``1.4-e`` has the layout of run ``1.4-f`` and so the same table.
 Shift mode reads the same hold as ``func`` at every pin, because both clocks
 come from the same port through the same tree. The one pin padded in run
 ``1.4-c``, ``0.0.1 raddr_in[1]`` (``cluster_select[0].payload_bank.reader[0].copy[1]``),
