@@ -164,17 +164,20 @@ Each is taken through a two-stage synchronizer in its own domain for both
 its assertion and its release, ``rst_n`` on ``clk`` and ``reg_rst_n`` on
 ``reg_clk``, and every register of the domain is reset synchronously from
 the synchronizer output. ``reg_rst_n`` has a second synchronizer on
-``clk``, which drives only the toggle register, because the register clock
-must be aligned while the register domain is in reset. No output changes
-between edges of its own clock, so both ends of a link always agree on a
-transfer.
+``clk``, which drives the toggle register and holds ``dispatch_ready`` low,
+because the register clock must be aligned while the register domain is in
+reset. No output changes between edges of its own clock, so both ends of a
+link always agree on a transfer.
 
 While a domain is in reset, the ready and valid outputs of its ports are
-low, so no transfer completes. ``dispatch_ready`` and ``issue_valid`` are
-low in every cycle of a core reset, and the five AXI4-Lite ready and valid
-outputs are low in every register-clock cycle of a register reset.
-``dispatch_ready`` is also low while the register reset is asserted on
-``clk``, because the caps that it depends on are being reset.
+low, so no transfer completes. Each domain is in reset from the 2nd edge of
+its clock after its reset port falls to the 2nd edge after the port rises.
+So ``dispatch_ready`` and ``issue_valid`` are low from the 2nd ``clk`` edge
+after ``rst_n`` falls, the five AXI4-Lite ready and valid outputs from the
+2nd ``reg_clk`` edge after ``reg_rst_n`` falls, and ``dispatch_ready`` from
+the 2nd ``clk`` edge after ``reg_rst_n`` falls to the 2nd after it rises,
+because the caps that it depends on are being reset. A handshake at an
+earlier edge is taken as usual.
 
 =============== ========================== =====================================
 Reset           Minimum length             After release
@@ -186,6 +189,10 @@ Reset           Minimum length             After release
                 (16 of ``clk``)            ``axi_arready`` are high by the 3rd
                                            ``reg_clk`` edge after reg_rst_n rises
 =============== ========================== =====================================
+
+After a core reset the core domain takes its inputs (dispatch, retire,
+flush, miss and late tags) from the 2nd ``clk`` edge after ``rst_n`` rises,
+and ignores those presented before.
 
 A core reset alone empties the scheduler: every entry, credit and count,
 the dispatch, select and issue stages, the flush, miss and late-tag
@@ -247,6 +254,11 @@ catches every broadcast from cycle t-2 on, so a source whose producer is
 broadcast in cycles t-2 to t+1 may be presented not ready and is still
 woken. A source that is not used is presented ready.
 
+A destination tag may be presented again as ``dispatch_dest_tag`` from the
+third cycle after its last broadcast on (from L+4 for a late tag presented
+in L, and from F+4 after a flush). Until then the old broadcast can wake a
+consumer of the new producer.
+
 Issue timing
 ~~~~~~~~~~~~
 
@@ -279,7 +291,8 @@ end of cycle c, counting cycle c's handshake and releases:
 * neither the core domain nor the register domain is in reset in cycle
   c+1, the register reset as its synchronizer on ``clk`` gives it,
 * thread T is not held for a miss,
-* count[T][b] is below cap[T] for every bank b,
+* count[T][b] is below cap[T], as ``CAPS`` holds it in cycle c, for every
+  bank b,
 * count[0][b] + count[1][b] is below B for every bank b.
 
 Since a group puts at most one micro-op into each bank, a thread whose
@@ -306,11 +319,11 @@ Flush
 A flush presented in cycle F (``flush_valid`` high, thread T) takes effect
 in cycle F+1:
 
-* every entry of thread T is cleared and its counts are set to zero at the
-  end of cycle F+1,
-* micro-ops of thread T taken in cycle F or earlier are never issued
-  unless they were granted by cycle F-1, which puts them on ``issue_*`` by
-  cycle F+1 at the latest,
+* every entry of thread T is cleared at the end of cycle F+1, and its
+  counts then hold only the group taken in cycle F+1,
+* micro-ops of thread T taken in cycle F or earlier request no port from
+  cycle F+1 on, and are never issued unless they were granted by cycle F-1,
+  which puts them on ``issue_*`` by cycle F+1 at the latest,
 * no tag of thread T is broadcast from ports 0 and 3 from cycle F+1 on,
 * a miss hold of thread T ends, and a miss of thread T presented in cycle F
   is ignored.
@@ -320,12 +333,9 @@ are taken and issued normally. ``dispatch_ready[T]`` in cycle F+1 is what it
 was computed to be before the flush. The other thread is not affected.
 
 The scheduler cannot tell the thread of a late tag. The pipes therefore
-present no late tag of a flushed micro-op from cycle F+1 on. A late tag
-presented in cycle F is broadcast in cycle F+1.
-
-A destination tag freed by a flush in cycle F may be presented again as
-``dispatch_dest_tag`` from cycle F+4 on. Until then a stale broadcast of
-it can still reach a new group.
+present no late tag or miss of a flushed micro-op from cycle F+1 on. A late
+tag presented in cycle F is broadcast in cycle F+1. Source readiness gives
+when a destination tag freed by the flush may be presented again.
 
 A flush presented while the same thread's flush of the previous cycle takes
 effect is taken as a second flush. Flushes of both threads in consecutive
@@ -346,10 +356,12 @@ low from cycle m+2 on. It ends when any of these happens, and
 * thread T is flushed (the flush ends the hold at the end of cycle F+1),
 * the hold has lasted TIMEOUT cycles. The event ``MISS_TIMEOUT`` counts
   it,
-* ``MISS_HOLD_ENABLE`` is cleared.
+* ``MISS_HOLD_ENABLE`` is cleared (by a write performed at edge e, the hold
+  ends at the end of cycle e).
 
-A miss of a thread that is already held is ignored. Each thread has its own
-hold, and the other thread's dispatch is never held.
+A miss of a thread that is already held, or whose hold starts in the next
+cycle, is ignored. Each thread has its own hold, and the other thread's
+dispatch is never held.
 
 Registers
 ---------
@@ -372,7 +384,8 @@ Address Name              Type Fields
 
 Reset values: ``CAPS`` holds CAP_RESET for both threads, ``CONTROL`` is 1,
 ``SCRATCH`` is 0. ``STATUS`` gives the sums over the four banks of
-count[T][b] and the hold of each thread.
+count[T][b] and the hold of each thread. A read at edge e gives the counts
+and holds of cycle e-1, before that cycle's dispatch handshake and releases.
 
 Accesses
 ~~~~~~~~
@@ -382,9 +395,9 @@ The slave handles one write and one read at a time, on the register clock.
 * It takes a write address and write data in either order, or together.
   ``axi_awready`` is high while it has no write address and no response
   pending, and ``axi_wready`` likewise for write data.
-* In the register-clock cycle after it holds both, the write is performed
-  at the end of that cycle and ``axi_bvalid`` rises with it. The response
-  stays until ``axi_bready``.
+* A write whose address and data are both held from a register-clock edge
+  is performed at the next register-clock edge, and ``axi_bvalid`` rises
+  with it. The response stays until ``axi_bready``.
 * ``axi_arready`` is high while no read response is pending. The register
   is read at the read address handshake, and ``axi_rvalid`` rises with it.
 
@@ -426,9 +439,8 @@ n  Name               Counts, in each core cycle outside core reset
 == ================== ========================================================
 
 A write to ``EVENT_CLEAR`` performed at a register-clock edge sets the
-selected counters and their overflow bits to zero at that edge. The clear
-wins over an increment at the same edge, so the events of the cycle before
-that edge are lost. Events from the cycle that follows the edge on are
+selected counters and their overflow bits to zero at that edge. A clear at
+edge e loses the events of cycles e-2 and e-1. Events from cycle e on are
 counted. A read at edge e returns the counter as it stood before edge e.
 
 Integration
@@ -440,5 +452,6 @@ Integration
 * Drive ``reg_phase`` from the clock controller's divider, high in every
   second core cycle. A disagreement after the register reset is counted and
   otherwise ignored.
-* Present late tags only for micro-ops that are still live, and respect the
-  tag-reuse distance of four cycles after a flush.
+* Present late tags and misses only for micro-ops that are still live, and
+  present a destination tag again from the third cycle after its last
+  broadcast on (Source readiness).
