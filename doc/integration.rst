@@ -169,9 +169,12 @@ Contracts with rename and the pipes
 * Source ready bits may lag the tag broadcasts by up to three cycles. The
   block catches the rest.
 * After a flush of a thread in cycle F, present its new micro-ops from cycle
-  F+1 on and do not reuse a destination tag freed by that flush before cycle
-  F+4.
-* The pipes present no late tag of a flushed micro-op after the flush cycle.
+  F+1 on.
+* Present a destination tag again from the third cycle after its last
+  broadcast on: from L+4 for a late tag presented in cycle L, and from F+4
+  for a tag freed by a flush in cycle F.
+* The pipes present no late tag or miss of a flushed micro-op after the
+  flush cycle.
 * An untaken group may be changed or withdrawn at any time.
 
 Test
