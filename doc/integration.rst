@@ -293,6 +293,12 @@ the registers, so an input's setup in the model, plus its input budget and
 the longest tree path, fits the period, and an output's clock-to-output,
 plus its output budget, fits the period and the shortest tree path.
 
+The models relate the AXI4-Lite arcs to ``clk``. Time these ports with a
+setup multicycle of 2 and a hold multicycle of 1, in ``clk`` cycles,
+between the register-clock master and ``clk``, counted at ``clk`` in each
+direction, because the register clock rises only at every second ``clk``
+edge.
+
 The constraint files stand alone and source nothing. They are written from
 the project's constraints after the routed parasitics are read, with every
 port delay counted from the clock pin of one register near the mean clock
